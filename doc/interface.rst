@@ -173,8 +173,8 @@ Here mu = B * w / 2^14 is the mean number of other photons within the window of
 a photon, and A_k = B * mu^(k-1) / (k-1)! the expected accidental k-fold groups
 in a frame. The order is 2 if p2 <= Tc, else 3 if p3 <= 2 Tc, else 4 if
 p4 <= 6 Tc, else 5. Each comparison uses exact integers, so the result is fixed
-bit for bit. The integer bits of each quantity come from the range analysis in
-the plan.
+bit for bit. The integer bits of each quantity and their bounds are recorded in
+the threshold datapath range analysis.
 
 Reset and initialization
 ------------------------
