@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, before design work, by engineers who
+had no part in it and who had only the requirements and the plan. Each row is a
+failing case they showed, with the fix that went into the plan or the
+specification and the test or run that covers it. The bench runs are named as
+in ``design.json`` (``+test=NAME``). No requirement was eased by a fix.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A lane's last event, delayed three cycles, reached the pins after the
+       frame-end packet and was dropped as outside the frame.
+     - serious
+     - A frame stays open on every lane for three cycles after the frame-end
+       packet (closing state).
+     - bench ``frames``; model test of the frame timing
+   * - F2
+     - Power-up in low-rate mode with the PLL stopped: the clk_pll side of the
+       switch was never cleared, so clk_ref was never enabled.
+     - serious
+     - The switch's own flip-flops are cleared asynchronously by
+       ``clk_rst_n`` and released through each source's synchronizer.
+     - bench ``reset_clk``; four-state reset simulation with clk_pll held
+   * - F3
+     - A disorder of t = 6, 4, 5, 3 in four cycles, with the read issued from
+       the input register, made five events wait and gave an eleven-cycle
+       latency.
+     - serious
+     - The bound is stated per event; the SRAM read is issued from the pins,
+       so at most four events wait and none waits over six cycles.
+     - model's exhaustive test over eight-event patterns; RTL assertions;
+       bench ``disorder``
+   * - F4
+     - A window change took effect before the lanes drained, so a pair of the
+       old frame was judged with the new window.
+     - serious
+     - Shadow values become active at a fixed cycle after frame end, just
+       before the sweep.
+     - bench ``config``
+   * - F5
+     - The last-released timestamp and the repeat history carried into the
+       next frame and dropped or matched its events.
+     - serious
+     - Both are cleared at the start of the sweep.
+     - bench ``frames``
+   * - F6
+     - One time-ordered stream gave two outputs under two delay patterns,
+       because the repeat check ran on arrival.
+     - serious
+     - The repeat check runs at release against the last SORT_DEPTH released
+       events; the reorder part has four entries at every depth.
+     - bench ``delays``; model test of two delay patterns
+   * - F7
+     - Rotated SRAMs have west-east met4 supply bars that a regular met5 strap
+       missed, leaving the SRAM unpowered.
+     - serious
+     - A macro grid lays a met5 strap along each supply bar, joined by via4.
+     - power grid stage; sign-off's macros, grid and ir checks
+   * - F8
+     - The outline ignored the SRAM keep-outs and reached 108% utilization
+       with the platform's halo.
+     - serious
+     - Utilization counts the placeable core only; keep-outs and channels are
+       fixed before the core is sized.
+     - CI floorplan check
+   * - F9
+     - The clk_core insertion delay reached about 4.0 ns at ss through a mux
+       behind the switch.
+     - serious
+     - scan_clk enters the switch as a third gated input; the switch sits at
+       the clock pins; a designed trunk and H-tree.
+     - clock-tree trial; insertion and skew script
+   * - F10
+     - The plan had the SRAM pin sides wrong, so the port 1 address faced the
+       block edge.
+     - minor
+     - Pin table corrected; north row R270, south row mirrored.
+     - CI floorplan check
+   * - F11
+     - The OR and mux of the switch fell slower than they rose, leaving a
+       5.5 ns low phase at ss.
+     - minor
+     - Balanced inverting OR and no mux; phases measured at the switch output.
+     - source-switch simulation; sign-off pulse-width slack
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A switch early in the frame gap stopped clk_core while late events of
+       the frame and a frame-start packet could still arrive.
+     - serious
+     - The filter acts on ``clk_sel`` only in the gap state after the sweep,
+       with ``tdc_ready`` held at 0 from before the old source stops until the
+       new one runs.
+     - bench ``switch``; source-switch simulation
+   * - R2
+     - ``clk_rst_n`` in traffic could cut a clk_core pulse while the filter
+       stayed out of reset, and ``tdc_ready`` stayed at 1.
+     - serious
+     - ``clk_rst_n`` also resets the filter through the asynchronously cleared
+       core reset synchronizer, and forces ``tdc_ready`` to 0 at once; the
+       SRAMs are rewritten by the initialization.
+     - bench ``reset_clk``
+   * - R3
+     - A 10% derate on the typical-only SRAM view does not represent ss, so
+       the E2 capture could sign off and fail.
+     - serious
+     - The constraints derate the SRAM arcs by the kit's measured standard-cell
+       delay ratio to typical at each corner; figures resting on it are
+       estimates.
+     - flow timing at ss and ff
+   * - R4
+     - Whether a window packet just after frame end applied to the next frame
+       depended on whether late events arrived.
+     - serious
+     - The shadow is copied at a fixed cycle, c+16; packets up to c+13 count.
+     - bench ``config``; model test of the frame timing
+   * - R5
+     - Reversing ``clk_sel`` during a switch could enable both sources and
+       leave a 0.5 ns low phase.
+     - serious
+     - Both sides follow one registered request, which changes only once the
+       previous switch has completed.
+     - bench ``switch``; source-switch simulation

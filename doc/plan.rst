@@ -1,0 +1,171 @@
+Alnilam-CF plan
+===============
+
+Alnilam-CF is the photon-coincidence filter of a 256x128 SPAD flash lidar
+receiver. It takes eight event lanes from the TDC array on its west edge,
+groups photons of one 4x4 cluster that arrive within the coincidence window,
+and passes every completed group to the histogram engine on its east edge ten
+clk_core cycles after the event that completed it. It is one flat sky130hd
+block with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` memories, one per lane,
+closed at 83.3 MHz (ss, 1.60 V, 100 C) in the high-rate mode. The port-level
+behaviour is specified in the interface note; this note derives the sizes,
+margins, floorplan and clocking.
+
+Units
+-----
+
+==================  =================  =========  ===============================
+Unit                Module             Instances  Contents
+==================  =================  =========  ===============================
+Input stage         ``input_stage``    1          port registers, lane 0 packet
+                                                  decode, frame state,
+                                                  configuration, error flags
+Event lane          ``event_lane``     8          reorder and history
+                                                  (``sort_window``), state and
+                                                  update (``cluster_state``),
+                                                  SRAM wrapper
+Threshold unit      ``threshold_unit`` 1          sweep datapath, shared
+Output stage        ``output_stage``   1          alignment and port registers
+Clock switch        ``clock_switch``   1          three gated sources, balanced
+                                                  OR, handshake
+Reset synchronizer  ``reset_sync``     1          core reset, clk_core
+==================  =================  =========  ===============================
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which an event is on the pins and En is the n-th rising
+clk_core edge after it.
+
+=============  ==============================================================
+Edge or cycle  Action
+=============  ==============================================================
+cycle 0        SRAM port 1 address and select driven from the pins
+E1             input register; the SRAM samples the read address
+cycle 1        packet decode; late check; newest event compared with every
+               reorder entry; read data valid after the falling edge
+E2             event inserted in time order with its state word (bypass from
+               the writes at E1 and E2)
+cycle r        head released when some entry has waited three cycles; repeat
+               check and update (the loop)
+E(r+1)         SRAM write on port 0; snoop into waiting entries of the same
+               cluster; completion registered with ``8 - r``
+E(r+2) to E9   alignment, ``8 - r`` stages
+E10            output register; ``hist_*`` valid in cycle 10
+=============  ==============================================================
+
+We issue the read from the pins so that the state is in the entry at insertion
+and the head can leave in its own insertion cycle. The loop is then register to
+register: entry state, update, entry state. The SRAM read and its wiring are
+outside it, and only the capture at E2 sees the half-cycle read.
+
+Reorder bounds
+~~~~~~~~~~~~~~
+
+At most one event is inserted and at most one released per cycle, and a cycle
+without a release has no entry that has waited three cycles, so at most three
+entries in it. Hence at most four entries ever wait, whatever the input. Under
+the disorder bound no entry waits more than six cycles after insertion; the
+model checks this exhaustively over eight-event patterns. An entry inserted at
+E2 and released after six cycles is released in cycle 8, registered at E9 and
+placed directly in the output register at E10. There is no spare cycle, so no
+stage can be added between the pins and the output register.
+
+The late rule of the specification is a property of the accepted stream. The
+lane evaluates it as "below the last released timestamp, or below an entry that
+has waited three cycles", which is equivalent: an accepted event that arrived
+four or more cycles earlier has either been released or has waited three
+cycles, and a released head implies an entry of at least its timestamp that
+had waited three cycles.
+
+Cluster state word
+------------------
+
+=======  ======================================
+Bits     Field
+=======  ======================================
+13:0     first timestamp of the open group
+16:14    photon count of the open group, 0 none
+28:17    background count, saturating at 4,095
+30:29    order minus two
+31       spare, written 0
+=======  ======================================
+
+Port 1 reads and port 0 writes, so both are used in every busy cycle. A read
+and a write of one address on one edge return undefined data, which the bypass
+replaces. After reset every word is written to ``0x6000_0000`` (order 5).
+
+Frame timing
+------------
+
+With the frame-end packet on the pins in cycle c, the last event of the frame
+can be on the pins in cycle c+3. It is released by cycle c+11 and its state is
+written at E(c+12). Its output is in cycle c+13. We start the sweep at E(c+16),
+with three cycles of margin, and copy the shadow configuration then, so that a
+packet on the pins up to cycle c+13 counts regardless of traffic. The sweep
+reads one cluster per cycle for 2,048 cycles and its datapath is at most 32
+cycles deep, so ``tdc_ready`` is held at 0 for a fixed 2,080 cycles. The
+minimum frame gap is therefore 2,096 clk_core cycles, 25.2 us at 83.3 MHz and
+52.4 us at 40 MHz.
+
+Threshold unit
+--------------
+
+The sweep computes the order of each cluster from its background count B, the
+window w and the target code Tc in the fixed point of the interface note. We
+compare B mu^(k-1) against T (k-1)! so that no division is needed, and
+the comparison for k = 5 is not made because 5 is also the fallback order. The
+integer bits and the bounds of every intermediate are recorded in the
+threshold datapath range analysis, which applies the method of
+"An Efficient Hybrid Engine to Perform Range Analysis and Allocate Integer
+Bit-widths for Arithmetic Circuits" (Section III).
+
+Resets
+------
+
+=============  =============================  ===============================
+Reset          Minimum length                 Reason
+=============  =============================  ===============================
+``core_rst_n``  four clk_core cycles           two synchronizer stages, one
+                                              edge to clear, one of margin
+``clk_rst_n``  100 ns (four clk_ref cycles)   asynchronous clear of the switch
+                                              and the core reset synchronizer
+=============  =============================  ===============================
+
+The switch's flip-flops and the core reset synchronizer are the only
+asynchronous clears. The switch needs its clear because clk_pll may be stopped
+while it is in reset, and a synchronous clear of the clk_pll side would never
+act. The core reset synchronizer is cleared by either reset, so a clk_core pulse
+cut by ``clk_rst_n`` leaves no state behind: the filter is held in reset until
+clk_core runs again and every SRAM word is rewritten.
+
+Clocking
+--------
+
+=====  =========  ========  =============  ===========
+Mode   test_mode  scan_en   clk_core from  Period (ns)
+=====  =========  ========  =============  ===========
+high   0          0         clk_pll        12.0
+low    0          0         clk_ref        25.0
+shift  1          1         scan_clk       50.0
+=====  =========  ========  =============  ===========
+
+Each source has an integrated clock gate (``dlclkp``). The clk_pll and clk_ref
+gates are enabled by a flip-flop behind a synchronizer of one registered
+request and a synchronizer of the other side's enable, so a source is enabled
+only after the other's enable has been seen low. The scan_clk gate is enabled
+by ``test_mode``, which also holds the other two closed. The three gated
+clocks are combined by inverters and a NAND3, whose rise and fall delays
+match, and there is no mux behind them.
+
+The insertion budget at ss is 3.5 ns from the clock pin: 0.7 ns through the
+switch, 1.8 ns of trunk down the centre channel to the band, and 1.0 ns from
+the H-tree through the functional clock gates to the registers. The skew
+budget is 0.6 ns over all clk_core sinks, the SRAM clock pins included.
+
+IR drop
+-------
+
+The specification allows 3% per rail, 54 mV at the typical corner's 1.80 V, and
+we take it whole at this level. Drop in the chip's grid up to the block's feed
+points belongs to the receiver's top level and must be budgeted there.

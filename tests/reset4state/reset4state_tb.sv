@@ -1,0 +1,157 @@
+`timescale 1ns / 1ps
+
+module reset4state_tb;
+
+  // DESIGN PORTS
+  reg [7:0] tdc_valid;
+  reg [63:0] tdc_cluster;
+  reg [31:0] tdc_spad;
+  reg [111:0] tdc_time;
+  reg tdc_cfg;
+  reg clk_pll;
+  reg clk_ref;
+  reg scan_clk;
+  reg clk_sel;
+  reg clk_rst_n;
+  reg core_rst_n;
+  reg test_mode;
+  reg scan_en;
+  reg [15:0] scan_in;
+  wire tdc_ready;
+  wire [7:0] hist_valid;
+  wire [63:0] hist_cluster;
+  wire [111:0] hist_time;
+  wire [23:0] hist_count;
+  wire clk_sel_ack;
+  wire [15:0] scan_out;
+  wire [3:0] stat_error;
+
+  alnilam_cf dut (
+    .tdc_valid    (tdc_valid),
+    .tdc_cluster  (tdc_cluster),
+    .tdc_spad     (tdc_spad),
+    .tdc_time     (tdc_time),
+    .tdc_cfg      (tdc_cfg),
+    .tdc_ready    (tdc_ready),
+    .hist_valid   (hist_valid),
+    .hist_cluster (hist_cluster),
+    .hist_time    (hist_time),
+    .hist_count   (hist_count),
+    .clk_pll      (clk_pll),
+    .clk_ref      (clk_ref),
+    .scan_clk     (scan_clk),
+    .clk_sel      (clk_sel),
+    .clk_sel_ack  (clk_sel_ack),
+    .clk_rst_n    (clk_rst_n),
+    .core_rst_n   (core_rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .stat_error   (stat_error)
+  );
+
+  // CLOCKS
+  // With +pll_still the PLL output stays low, as while it is powered down.
+  reg pll_still;
+
+  initial begin
+    clk_pll = 1'b0;
+    #(0.5);
+    forever begin
+      #(6.0);
+      if (!pll_still)
+        clk_pll = !clk_pll;
+    end
+  end
+
+  initial begin
+    clk_ref = 1'b0;
+    #(0.5);
+    forever #(12.5) clk_ref = !clk_ref;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #(25.0) scan_clk = !scan_clk;
+  end
+
+  // CHECKS
+  reg checking;
+  integer failures;
+  integer control_checks;
+
+  task check_controls;
+    begin
+      control_checks = control_checks + 1;
+      if (^{tdc_ready, hist_valid, clk_sel_ack, stat_error, scan_out} === 1'bx) begin
+        failures = failures + 1;
+        if (failures <= 10)
+          $display("RESET4STATE unknown at %0t: tdc_ready %b hist_valid %b clk_sel_ack %b stat_error %b scan_out %b",
+                   $realtime, tdc_ready, hist_valid, clk_sel_ack, stat_error, scan_out);
+      end
+    end
+  endtask
+
+  always @(tdc_ready or hist_valid or clk_sel_ack or stat_error or scan_out)
+    if (checking)
+      check_controls;
+
+  always @(posedge clk_ref)
+    if (checking)
+      #(1.0) check_controls;
+
+  // SEQUENCE
+  // Every input is known from time 0. Only the design's own state starts
+  // unknown, and both resets must clear it.
+  real run_ns;
+
+  initial begin
+    tdc_valid = 8'h00;
+    tdc_cluster = 64'h0;
+    tdc_spad = 32'h0;
+    tdc_time = 112'h0;
+    tdc_cfg = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    clk_sel = $test$plusargs("select_pll") ? 1'b1 : 1'b0;
+    pll_still = $test$plusargs("pll_still") ? 1'b1 : 1'b0;
+    checking = 1'b0;
+    failures = 0;
+    control_checks = 0;
+    run_ns = 12000.0;
+
+    if ($test$plusargs("skip_reset")) begin
+      clk_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+    end else begin
+      clk_rst_n = 1'b0;
+      core_rst_n = 1'b0;
+    end
+
+    // tdc_ready is forced low by either reset without a clock edge.
+    #(50.0);
+    if (tdc_ready !== 1'b0 && !$test$plusargs("skip_reset")) begin
+      failures = failures + 1;
+      $display("RESET4STATE tdc_ready is %b during reset", tdc_ready);
+    end
+    #(150.0);
+    clk_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+
+    // The restarted clk_core clears the rest within a few clk_ref cycles.
+    #(250.0);
+    checking = 1'b1;
+    check_controls;
+    #(run_ns);
+    $display("RESET4STATE clk_sel %b, pll_still %b: tdc_ready %b clk_sel_ack %b stat_error %b after %0d checks",
+             clk_sel, pll_still, tdc_ready, clk_sel_ack, stat_error, control_checks);
+    if (failures == 0)
+      $display("RESET4STATE PASS");
+    else
+      $display("RESET4STATE FAIL");
+    $finish;
+  end
+
+endmodule
