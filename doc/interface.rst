@@ -149,8 +149,9 @@ completing event was on the pins: ``hist_valid[L]`` is 1 in cycle a+10, with
 two completions of one lane never meet in one output cycle. Outputs of a lane
 with ``hist_valid`` at 0 are 0.
 
-SORT_DEPTH is a design parameter from 4 to 8. Only the repeat rule depends on
-it. Throughput is one event per lane per cycle at every depth.
+SORT_DEPTH is a design parameter from 4 to 8, set to 4 in this block. Only the
+repeat rule depends on it. Throughput is one event per lane per cycle at every
+depth.
 
 Sweep and thresholds
 --------------------

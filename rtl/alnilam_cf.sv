@@ -1,6 +1,6 @@
 // Alnilam-CF photon-coincidence filter, eight event lanes.
 module alnilam_cf #(
-  parameter int SORT_DEPTH = 6
+  parameter int SORT_DEPTH = 4
 ) (
   input  logic [7:0]   tdc_valid,
   input  logic [63:0]  tdc_cluster,

@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT))
 from model.alnilam_cf import Filter, packet_fields  # noqa: E402
 from model.threshold import order, products  # noqa: E402
 
-SORT_DEPTH = 6
+SORT_DEPTH = 4
 LANES = 8
 CLUSTERS = 256
 TIME_LIMIT = 1 << 14
