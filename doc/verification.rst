@@ -1,0 +1,97 @@
+Verification
+============
+
+The specification is the interface note, and the reference model
+(``model/alnilam_cf.py``) implements it cycle by cycle at the ports. The
+testbench was written from the specification by a different author than the
+RTL. It replays cases generated from the model (``tests/gen_cases.py`` writes
+``tests/cases/*.hex``) and compares every output port in every clk_core cycle.
+
+Bench runs
+----------
+
+Each run is ``+test=NAME``. All twelve take about 20 s under signoff,
+including the build.
+
+============  ================================================================
+Run           What it shows
+============  ================================================================
+workload      every lane valid every cycle for 3,000 cycles, orders 2 to 5;
+              prints events per cycle and the latency range; gives the power
+              activity
+disorder      reversed four-event blocks on every lane at full rate (F3)
+frames        events at c+1 to c+3 kept and c+4 dropped, frames restarting low,
+              repeat candidates across the boundary (F1, F5)
+config        window and target changed in a frame, packets at c+13 and c+14
+              (F4, R4)
+delays        one time-ordered stream under three delay patterns (F6)
+errors        each ``stat_error`` bit and each drop rule
+reset_core    ``core_rst_n`` alone in mid-traffic, drain and sweep, at minimum
+              length, with words offered during reset and initialization
+reset_clock   ``clk_rst_n`` alone, power-up with clk_pll stopped (F2, R2)
+reset_both    both resets together, and a reset in each part of a switch
+switch        switches both ways in the gap with traffic before and after,
+              a frame start racing the switch, reversals of ``clk_sel`` (R1,
+              R5)
+sweep         background counts at and beyond saturation, order boundaries,
+              rounding edges of p3 and p4
+history       repeat span exactly SORT_DEPTH and SORT_DEPTH+1 back, window
+              edges, equal timestamps
+============  ================================================================
+
+The bench was seen to fail on a case file with one flipped expectation and on
+a missing case file.
+
+Model tests
+-----------
+
+``python3 -m pytest model/tests`` runs 96 tests in about 30 s. Among them are
+the exhaustive check of the reorder bounds over all 3,610,152 eight-event
+patterns that the disorder bound allows (at most four events wait and none
+waits more than six cycles), the two-delay-pattern check of F6, the frame
+timing of F1, F4 and R4, every error flag, and the threshold fixed point
+against exact rational arithmetic.
+
+Own scripts
+-----------
+
+==============================  ==============================================
+Script                          Check
+==============================  ==============================================
+``tests/switch/run_switch.py``  every clk_core high and low phase at least
+                                6.0 ns through switches both ways; RTL or a
+                                netlist without delays
+``tests/reset4state/``          Icarus, four-state: no control output unknown
+                                after reset, with clk_pll running or held low
+``tests/lane/lane_test.py``     one lane against the stream rules at SORT_DEPTH
+                                4 to 8
+==============================  ==============================================
+
+Each was seen to fail on a bad input: a 10 ns clk_pll gives 5.0 ns phases, a
+run without reset leaves every output unknown, and fourteen planted RTL faults
+fail the lane test.
+
+Mutants
+-------
+
+With SORT_DEPTH 4 the benches catch the share of mutants that the
+specification's bars ask for. Five mutants survive. None of them changes a
+port, so no test can catch them; the proof that would replace them did not
+finish within signoff's minute.
+
+================================================  ============================
+Survivor                                          Why no output changes
+================================================  ============================
+lane clock-gate enable stuck at 1                 registers clocked while
+(``event_lane``)                                  empty load what they already
+                                                  hold
+window busy stuck at 1 (``sort_window``, two      the same gate enable, costs
+lanes)                                            power only
+``first_time`` bit stuck when the count returns   the first timestamp of a
+to 0 (``cluster_state``)                          closed group is never read; a
+                                                  new group writes it
+multiplier bit in the p4 reduction                set only when m >= 2048,
+(``carry_save_multiplier``)                       where p2 > 4e6 already
+                                                  exceeds every target, so the
+                                                  order is 5 either way
+================================================  ============================
