@@ -1,0 +1,130 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD ?= openroad
+
+# Runs repeat exactly only at a fixed thread count.
+THREADS = 8
+
+BUILD = build/flow
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+MACROS = build/macros
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+SYNTH_WORK = build/synth
+SYNTH_RESULT = $(SYNTH_WORK)/results/sky130hd/alnilam_cf/base/1_2_yosys.v
+
+export FLOW_HOME PDK_ROOT
+export FLOW_BUILD = $(abspath $(BUILD))
+export FLOW_THREADS = $(THREADS)
+
+RUN = $(OPENROAD) -no_splash -no_init -exit
+STAMP = $(PYTHON) flow/stamp.py
+FLOW_TCL = flow/setup.tcl flow/settings.tcl constraints/alnilam_cf.sdc
+MACRO_VIEWS = $(MACROS)/$(SRAM).lef $(MACROS)/$(SRAM)_TT_1p8V_25C.lib
+
+.PHONY: all synth floorplan place cts-trial ci-flow timing-reports power-sources clean FORCE
+.DELETE_ON_ERROR:
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/4_taps.odb
+place: $(BUILD)/7_place.odb timing-reports power-sources
+cts-trial: $(BUILD)/8_cts_trial.odb
+
+# CI: synthesis through global placement with every check on the way, then
+# the floorplan and scan settings, and the SRAM derate against the kit.
+ci-flow: $(BUILD)/6_global_place.odb
+	$(RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	$(PYTHON) flow/delay_ratio.py --check constraints/alnilam_cf.sdc
+
+# MACRO VIEWS
+$(STAMPS)/macros: FORCE
+	@$(STAMP) $@ flow/macro_views.py
+
+$(MACRO_VIEWS) &: $(STAMPS)/macros
+	$(PYTHON) flow/macro_views.py $(MACROS)
+
+# SYNTHESIS
+$(STAMPS)/synth: $(MACRO_VIEWS) FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv)) constraints/alnilam_cf.sdc flow/config.mk $(MACRO_VIEWS)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	rm -rf $(SYNTH_WORK)
+	mkdir -p $(SYNTH_WORK) $(LOGS)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(SYNTH_WORK)) \
+		NUM_CORES=$(THREADS) synth 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(SYNTH_RESULT) $@
+
+# PHYSICAL STAGES
+# Each stage reads the previous database and writes its own.
+define stage
+$(STAMPS)/$(2): $(BUILD)/$(1) $(MACRO_VIEWS) FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1) flow/$(2).tcl $(FLOW_TCL) $(MACRO_VIEWS)
+
+$(BUILD)/$(3): $(STAMPS)/$(2)
+	mkdir -p $(LOGS)
+	$(RUN) flow/$(2).tcl 2>&1 | tee $(LOGS)/$(2).log
+endef
+
+$(eval $(call stage,1_synth.v,floorplan,2_floorplan.odb))
+$(eval $(call stage,2_floorplan.odb,power_grid,3_power_grid.odb))
+$(eval $(call stage,3_power_grid.odb,taps,4_taps.odb))
+$(eval $(call stage,4_taps.odb,scan_replace,5_scan.odb))
+$(eval $(call stage,5_scan.odb,global_place,6_global_place.odb))
+$(eval $(call stage,6_global_place.odb,repair_place,7_place.odb))
+$(eval $(call stage,7_place.odb,cts_trial,8_cts_trial.odb))
+
+# TIMING BY MODE
+# Setup at ss after placement, one session a mode.
+timing-reports: $(BUILD)/7_place.odb
+	for mode in high low shift; do \
+		FLOW_STAGE=7_place SIGNOFF_MODE=$$mode SIGNOFF_CORNER=ss_100C_1v60 \
+			$(RUN) flow/report_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log | grep '^TIMING' || exit 1; \
+	done
+
+# Feed points of the grid for static IR analysis
+power-sources: $(BUILD)/3_power_grid.odb
+	$(RUN) flow/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+
+clean:
+	rm -rf $(BUILD) $(SYNTH_WORK) $(MACROS)
+
+# TESTS
+# What CI runs. The function checks, the model and the flow through global
+# placement are independent and run side by side; each leaves a verdict file.
+TESTS = build/tests
+TEST_PARTS = signoff-function model-tests flow-checks own-scripts
+
+.PHONY: test picture $(TEST_PARTS)
+
+test:
+	rm -rf $(TESTS)
+	mkdir -p $(TESTS)
+	-$(MAKE) --no-print-directory -j4 $(TEST_PARTS)
+	$(PYTHON) scripts/test_summary.py $(TESTS) $(TEST_PARTS)
+
+signoff-function:
+	signoff run signoff/alnilam_cf.toml --only lock,design,bench,coverage,mutants --out $(TESTS)/signoff \
+		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
+
+model-tests:
+	( python3 -m pytest -q -p no:cacheprovider model/tests && python3 model/range_analysis.py --check ) \
+		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
+
+flow-checks:
+	( $(MAKE) --no-print-directory ci-flow && signoff run signoff/alnilam_cf.toml --early $(BUILD)/6_global_place.odb ) \
+		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
+
+own-scripts:
+	( python3 tests/switch/run_switch.py && python3 tests/reset4state/run_reset4state.py ) \
+		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
+
+# LAYOUT PICTURE
+# The placed block as cell and SRAM outlines, for the README.
+picture: $(BUILD)/7_place.odb
+	IMAGE_ODB=$(BUILD)/7_place.odb IMAGE_DEF=$(BUILD)/7_place.def $(RUN) scripts/layout_image.tcl
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(BUILD)/7_place.def -rd image=runs/layout_place.png

@@ -1,0 +1,83 @@
+source [file dirname [info script]]/setup.tcl
+source $root/flow/settings.tcl
+
+read_design 5_scan
+read_constraints
+check_macros
+check_timing_setup
+
+# CLOCK SWITCH
+# The switch's gates, inverters and NAND are the root of the clock tree. They
+# are fixed in the north outer channel under the clock pins, each on the
+# first free sites of its row, before anything else is placed.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        lappend occupied [$inst getBBox]
+    }
+}
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $middle && [$box xMax] > $middle} {
+        lappend rows [list [$box yMin] $row]
+    }
+}
+set rows [lsort -integer -decreasing -index 0 $rows]
+set placement {
+    1 {u_clock_switch.u_gate_ref u_clock_switch.u_gate_pll u_clock_switch.u_gate_scan}
+    2 {u_clock_switch.u_inv_ref u_clock_switch.u_inv_pll u_clock_switch.u_core_nand u_clock_switch.u_inv_scan}
+}
+foreach {row_index names} $placement {
+    lassign [lindex $rows $row_index] y row
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set width 0
+    foreach name $names {
+        incr width [[[$block findInst $name] getMaster] getWidth]
+    }
+    set x [expr {$origin + (($middle - $width / 2 - $origin) / $site) * $site}]
+    foreach name $names {
+        set inst [$block findInst $name]
+        set cell_width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        while {1} {
+            set free 1
+            foreach box $occupied {
+                if {[$box yMin] < $y + $height && $y < [$box yMax] && [$box xMin] < $x + $cell_width && $x < [$box xMax]} {
+                    set free 0
+                    set x [expr {$origin + (([$box xMax] - $origin + $site - 1) / $site) * $site}]
+                    break
+                }
+            }
+            if {$free} {
+                break
+            }
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend occupied [$inst getBBox]
+        set x [expr {$x + $cell_width}]
+    }
+}
+
+# GLOBAL PLACEMENT
+# Timing-driven at both corners, on the layers that signals may use.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density $place_density
+
+# Legal from here on, so that the floorplan check judges real positions.
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build/6_global_place.odb

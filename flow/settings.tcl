@@ -1,0 +1,44 @@
+# FLOORPLAN
+# Core outline, fixed at RTL freeze. Sized for 45% of the placeable area
+# (flow/size_core.tcl) with width 1.6 times height, on the site and row grid.
+set core_width 1993.64
+set core_height 1245.76
+set die_margin_x 4.6
+set die_margin_y 5.44
+
+set sram_keepout 10.0
+set column_channel 60.2            ;# SRAM edge to SRAM edge
+set outer_channel_min 25.0         ;# core edge to the outer SRAM edge
+set band_height 50.0
+set short_channel 14.0             ;# narrower rows get no taps, so they are blocked
+set mouth_depth 20.0               ;# soft blockage at each end of a column channel
+set strip_width(west) 40.0
+set strip_width(east) 90.0
+
+# Top edges of the SRAMs sit 0.8 um above a multiple of 6.9 um, which routed
+# where 2.5 and 3.6 um overflowed.
+set sram_edge_pitch 6.9
+set sram_edge_offset 0.8
+
+# Orientation per row: port 1 faces the central band, port 0 data faces west.
+set sram_orient(north) R270
+set sram_orient(south) MXR90
+
+set target_utilization 0.45
+set utilization_band {0.40 0.55}
+
+# ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+set supply_layers {met1 met4 met5}
+
+# POWER GRID
+set rail_width 0.48
+set strap_width(met4) 1.6
+set strap_pitch(met4) 27.6
+set strap_width(met5) 1.6
+set strap_pitch(met5) 54.4
+
+# PLACEMENT
+set place_density 0.60
+set tap_distance 14

@@ -1,0 +1,265 @@
+set root [file normalize [file dirname [info script]]/..]
+source $root/flow/settings.tcl
+
+# The placed database and the settings to judge; the defaults are the flow's.
+set odb $root/build/flow/6_global_place.odb
+if {[info exists ::env(CHECK_ODB)]} {
+    set odb $::env(CHECK_ODB)
+}
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    source $::env(CHECK_SETTINGS)
+}
+
+read_db $odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failed 0
+
+proc verdict {ok name text} {
+    global failed
+    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+    if {!$ok} {
+        set failed 1
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+proc overlaps {a b} {
+    return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^g_lane\\?\[(\d)\\?\]\.} [$inst getName] -> lane]} {
+        set sram_of($lane) $inst
+        lappend srams $inst
+    }
+}
+verdict [expr {[llength $srams] == 8}] srams "[llength $srams] SRAMs, one under each g_lane\[0-7\]"
+
+# UTILIZATION
+# Standard-cell area over the placeable area: the rows, which the floorplan
+# cut around each SRAM keep-out, less hard blockages. Taps are not counted.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        set row_area [expr {$row_area - [um [$box getDX]] * [um [$box getDY]]}]
+    }
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match *tapvpwrvgnd* [$master getName]]} {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set utilization [expr {$cell_area / $row_area}]
+lassign $utilization_band low high
+verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    [format "%.1f%% of %.0f um2 placeable (band %.0f%% to %.0f%%)" [expr {100 * $utilization}] $row_area [expr {100 * $low}] [expr {100 * $high}]]
+
+# KEEP-OUTS
+# No row and no cell within the keep-out ring of an SRAM.
+set intruders {}
+foreach sram $srams {
+    set box [$sram getBBox]
+    set ring [odb::new_Rect [expr {[$box xMin] - round($sram_keepout * $dbu)}] [expr {[$box yMin] - round($sram_keepout * $dbu)}] \
+        [expr {[$box xMax] + round($sram_keepout * $dbu)}] [expr {[$box yMax] + round($sram_keepout * $dbu)}]]
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] $ring]} {
+            lappend intruders "row [$row getName]"
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst isPlaced] && [overlaps [$inst getBBox] $ring]} {
+            lappend intruders [$inst getName]
+        }
+    }
+}
+verdict [expr {![llength $intruders]}] keep_outs "[llength $intruders] rows or cells within $sram_keepout um of an SRAM [lrange $intruders 0 4]"
+
+# SRAM ORIENTATION AND CHANNELS
+# Port 1 (csb1) faces the central band, port 0 data (din0) faces a column
+# channel to the west, and port 0 address (csb0) faces the outer channel.
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+proc side {inst pin} {
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set box [$inst getBBox]
+    set gaps [dict create west [expr {[$pin_box xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin_box xMax]}] \
+        south [expr {[$pin_box yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin_box yMax]}]]
+    return [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+}
+set faults {}
+for {set lane 0} {$lane < 8 && [info exists sram_of($lane)]} {incr lane} {
+    set inst $sram_of($lane)
+    set box [$inst getBBox]
+    set north [expr {[$box yMin] > $middle}]
+    set band_side [expr {$north ? "south" : "north"}]
+    set outer_side [expr {$north ? "north" : "south"}]
+    if {$north != ($lane < 4)} {
+        lappend faults "lane $lane SRAM in the wrong row"
+    }
+    if {[side $inst csb1] ne $band_side} {
+        lappend faults "lane $lane csb1 faces [side $inst csb1] ([$inst getOrient])"
+    }
+    if {[side $inst din0\[0\]] ne "west"} {
+        lappend faults "lane $lane din0 faces [side $inst din0\[0\]] ([$inst getOrient])"
+    }
+    if {[side $inst csb0] ne $outer_side} {
+        lappend faults "lane $lane csb0 faces [side $inst csb0] ([$inst getOrient])"
+    }
+    # Channel to the west (port 0 data) and to the outer edge (port 0 address)
+    set west_limit [$core xMin]
+    foreach other $srams {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMax] <= [$box xMin] && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            set west_limit [expr {max($west_limit, [$other_box xMax])}]
+        }
+    }
+    set west_channel [um [expr {[$box xMin] - $west_limit}]]
+    if {$west_channel < $column_channel - 0.5} {
+        lappend faults [format "lane %d west channel %.1f um" $lane $west_channel]
+    }
+    set outer_channel [um [expr {$north ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]]
+    if {$outer_channel < $outer_channel_min} {
+        lappend faults [format "lane %d outer channel %.1f um" $lane $outer_channel]
+    }
+    set top_edge [um [$box yMax]]
+    set offset [expr {fmod($top_edge, $sram_edge_pitch)}]
+    if {abs($offset - $sram_edge_offset) > 0.01} {
+        lappend faults [format "lane %d top edge %.2f um is %.2f above the %.1f um grid" $lane $top_edge $offset $sram_edge_pitch]
+    }
+}
+verdict [expr {![llength $faults]}] sram_orientation "[llength $faults] faults [lrange $faults 0 3]"
+
+# PINS
+# Lanes on the west (tdc_*) and east (hist_*) edges in lane order with lane 0
+# northmost; everything else on the north edge, with the clocks in the middle.
+proc edge_of {bterm} {
+    global die
+    set box [$bterm getBBox]
+    foreach {name distance} [list west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]] {
+        if {$distance <= 0} {
+            return $name
+        }
+    }
+    return inside
+}
+set widths {tdc_valid 1 tdc_cluster 8 tdc_spad 4 tdc_time 14 hist_valid 1 hist_cluster 8 hist_time 14 hist_count 3}
+set faults {}
+array set lowest {}
+array set highest {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set edge [edge_of $bterm]
+    regexp {^(\w+)(?:\[(\d+)\])?$} $name -> bus bit
+    if {[string match tdc_* $bus]} {
+        set wanted west
+    } elseif {[string match hist_* $bus]} {
+        set wanted east
+    } else {
+        set wanted north
+    }
+    if {$edge ne $wanted} {
+        lappend faults "$name on the $edge edge"
+        continue
+    }
+    if {[dict exists $widths $bus]} {
+        set lane [expr {$bit / [dict get $widths $bus]}]
+        set y [[$bterm getBBox] yMin]
+        set key $wanted,$lane
+        set lowest($key) [expr {[info exists lowest($key)] ? min($lowest($key), $y) : $y}]
+        set highest($key) [expr {[info exists highest($key)] ? max($highest($key), $y) : $y}]
+    }
+    if {$bus in {clk_pll clk_ref scan_clk}} {
+        set x [expr {([[$bterm getBBox] xMin] - [$die xMin]) / double([$die dx])}]
+        if {$x < 0.4 || $x > 0.6} {
+            lappend faults [format "%s at %.0f%% of the north edge" $name [expr {100 * $x}]]
+        }
+    }
+}
+foreach edge {west east} {
+    for {set lane 1} {$lane < 8} {incr lane} {
+        set above $edge,[expr {$lane - 1}]
+        if {![info exists lowest($above)] || ![info exists highest($edge,$lane)] || $highest($edge,$lane) >= $lowest($above)} {
+            lappend faults "$edge lane $lane not below lane [expr {$lane - 1}]"
+        }
+    }
+}
+verdict [expr {![llength $faults]}] pins "[llength $faults] faults [lrange $faults 0 3]"
+
+# ROUTING LAYERS
+# Signals on met1 to met4, supplies on met1 rails and met4 and met5 straps.
+set layers [split $signal_layers -]
+verdict [expr {[lindex $layers 1] eq "met4" && [lindex [split $clock_layers -] 1] eq "met4"}] routing_layers \
+    "signals $signal_layers, clocks $clock_layers"
+set stray {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            # Pads that fill out a via stack are part of the via.
+            if {![$wire isVia] && [$wire getWireShapeType] ne "DRCFILL" && [[$wire getTechLayer] getName] ni $supply_layers} {
+                lappend stray "[$net getName] [[$wire getTechLayer] getName]"
+            }
+        }
+    }
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        foreach shape [[$net getWire] getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} {
+                lappend stray "[$net getName] above met4"
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] ni {POWER GROUND} && [[$box getTechLayer] getRoutingLevel] > 4} {
+                lappend stray "pin [$bterm getName] on $layer"
+            }
+        }
+    }
+}
+verdict [expr {![llength $stray]}] supply_layers "[llength $stray] wires or pins off their layers [lrange [lsort -unique $stray] 0 3]"
+
+# SCAN FLOPS
+# Every flop but the ten on the switch's source clocks is a scan flop. The
+# chains are not stitched yet, so their order and length are not judged.
+set plain {}
+set scan 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__(s?e?)df} $master -> prefix]} {
+        if {[string match s* $prefix]} {
+            incr scan
+        } else {
+            lappend plain [$inst getName]
+        }
+    }
+}
+set source_side [lsearch -all -inline -regexp $plain {^u_clock_switch\.(pll_enable|ref_enable|u_pll_|u_ref_)}]
+verdict [expr {$scan > 0 && [llength $source_side] == [llength $plain] && [llength $plain] == 10}] scan_flops \
+    "$scan scan flops, [llength $plain] plain flops on clk_pll and clk_ref [lrange [lsort [lmap name $plain {expr {$name in $source_side ? {} : $name}}]] 0 3]"
+
+puts "not checked yet: scan chain order and length, routing congestion"
+if {$failed} {
+    puts "FLOORPLAN CHECK FAILED"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
