@@ -78,6 +78,12 @@ $(eval $(call stage,5_scan.odb,global_place,6_global_place.odb))
 $(eval $(call stage,6_global_place.odb,repair_place,7_place.odb))
 $(eval $(call stage,7_place.odb,cts_trial,8_cts_trial.odb))
 
+# TRIAL STAGES
+# Scan stitching and the designed clock tree, each on the placed design. They
+# are joined into one sequence with routing in the next pass.
+$(eval $(call stage,7_place.odb,scan_stitch,7_scan.odb))
+$(eval $(call stage,7_place.odb,clock_tree,8_cts.odb))
+
 # TIMING BY MODE
 # Setup at ss after placement, one session a mode.
 timing-reports: $(BUILD)/7_place.odb
@@ -89,6 +95,22 @@ timing-reports: $(BUILD)/7_place.odb
 # Feed points of the grid for static IR analysis
 power-sources: $(BUILD)/3_power_grid.odb
 	$(RUN) flow/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+
+.PHONY: scan scan-shift clock-tree clock-reports
+
+scan: scan-shift
+
+scan-shift: $(BUILD)/7_scan.odb
+	$(PYTHON) tests/scan/run_scan_shift.py --build $(BUILD)
+
+clock-tree: clock-reports
+
+# Insertion delay and skew of clk_core, every mode at both corners
+clock-reports: $(BUILD)/8_cts.odb
+	for mode in high low shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		FLOW_STAGE=8_cts SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner \
+			$(RUN) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$${mode}_$$corner.log | grep '^CLOCK' || exit 1; \
+	done; done
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_WORK) $(MACROS)

@@ -56,8 +56,9 @@ Scan
 ----
 
 In scan test ``test_mode`` is 1 and clk_core runs from scan_clk. The sixteen
-chains run from ``scan_in[i]`` to ``scan_out[i]`` and are stitched by location;
-the switch's own synchronizers are not on them.
+chains run from ``scan_in[i]`` to ``scan_out[i]``, are stitched by location and
+hold 381 or 380 flip-flops each. The flip-flops with an asynchronous clear (the
+clock switch's and the core reset synchronizer) are not on them.
 
 Power
 -----

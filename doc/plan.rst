@@ -139,6 +139,72 @@ act. The core reset synchronizer is cleared by either reset, so a clk_core pulse
 cut by ``clk_rst_n`` leaves no state behind: the filter is held in reset until
 clk_core runs again and every SRAM word is rewritten.
 
+Size and outline
+----------------
+
+The first synthesis of the full RTL, at SORT_DEPTH 6, gave 45,898 cells with
+326,638 um2 of standard cells. We map with ABC's delay script
+(``ABC_AREA = 1``), because the speed script left the unsized netlist 1.1 ns
+further from 12 ns at ss (33,276 cells). Each step of SORT_DEPTH costs about
+170 cells a lane, so we set SORT_DEPTH to 4, the nearest to the planned 37,000
+placed cells: 43,150 synthesized cells (306,165 um2 before scan) and 45,829
+placed cells after repair. We record the corrected planned size as 46,000
+placed cells. The difference is the delay mapping, not function.
+
+The core is sized once, from the first synthesis with every clk_core flop
+counted at the area of its scan twin (366,588 um2), for 45% of the placeable
+area, W = 1.6 H and 10 um keep-outs round the SRAMs:
+
+=======================================  ===============================
+Quantity                                 Value
+=======================================  ===============================
+Die                                      2002.84 x 1256.64 um (2.517 mm2)
+Core                                     1993.64 x 1245.76 um (2.484 mm2)
+SRAMs with keep-outs                     8 x 417.5 x 499.78 um
+Placeable area as cut                    806,729 um2
+Utilization at the first synthesis       45.4%
+=======================================  ===============================
+
+The SRAM rows sit with their top edges 0.8 um above a multiple of 6.9 um, the
+column channels are 60.2 um from SRAM to SRAM, and the central band is 50 um
+high. The west strip (40 um) holds the input registers and the east strip
+(90 um) the alignment and output registers.
+
+Floorplan
+---------
+
+Two rows of four SRAMs span the core, with the central band between them. The
+north row is turned R270 and the south row is its mirror (MXR90), which puts
+csb1 and addr1[3:1] on the edge facing the band and clk1 and addr1[0] within
+85 um of it, so the port 1 read that is driven from the pins in cycle 0 lands
+next to the band. Port 0 data then faces the west column channel of each SRAM
+and port 0 address and control face the block edge, where each row keeps an
+outer channel.
+
+====================  ===============================================
+SRAM edge in R0       Pins
+====================  ===============================================
+south                 din0, dout0, clk0, wmask0, addr0[0], addr1[7:4]
+north                 dout1, clk1, addr1[0]
+west                  addr0[7:1], csb0, web0
+east                  addr1[3:1], csb1
+====================  ===============================================
+
+Lanes enter on the west edge in lane order, lane 0 northmost, and leave on the
+east edge in the same order. Clocks, select, resets, scan and status are on
+the north edge, with the clock pins and the switch cells at its middle. The
+west strip, the east strip and the band are fences for the input registers,
+the output stage and the threshold unit. Per-lane fences did not place (a
+fence must be one rectangle in OpenROAD's placer), so each lane is kept beside
+its SRAM by its pins and connectivity. Rows and channels under 14 um carry a
+placement blockage, and the channel mouths carry soft blockages.
+
+The grid has met1 rails, met4 straps at 27.6 um and met5 straps at 54.4 um.
+Each SRAM gets a met5 strap along each of its four supply bars, joined by via4
+over the bar's length. Supplies are fed at both ends of every met5 strap on
+the west and east edges, 52 points for vccd1 and 54 for vssd1. Signals route
+on met1 to met4.
+
 Clocking
 --------
 

@@ -117,8 +117,10 @@ for {set column 0} {$column < 3} {incr column} {
 # REGIONS
 # Every register and SRAM belongs to the unit that its name gives. A gate
 # joins a unit when it lies only in the fan-in cones of that unit's registers
-# and SRAM. Gates shared by several units are placed freely. Each unit's
-# region is a fence, so it must hold all of the unit's logic.
+# and SRAM, and gates shared by several units are placed freely. A fence must
+# hold all of its unit's logic and be one rectangle, because the placer takes
+# a fence as its bounding box. So only the strips and the band are fenced, and
+# each lane is kept beside its SRAM by its pins alone.
 proc unit_of {name} {
     if {[regexp {^g_lane\[(\d)\]\.u_lane\.} $name -> lane]} {
         return lane_$lane

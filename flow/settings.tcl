@@ -1,6 +1,7 @@
 # FLOORPLAN
-# Core outline, fixed at RTL freeze. Sized for 45% of the placeable area
-# (flow/size_core.tcl) with width 1.6 times height, on the site and row grid.
+# Core outline, fixed at RTL freeze. Sized by flow/size_core.tcl for 45% of
+# the placeable area at the first synthesis, with width 1.6 times height, on
+# the site and row grid.
 set core_width 1993.64
 set core_height 1245.76
 set die_margin_x 4.6
@@ -15,8 +16,8 @@ set mouth_depth 20.0               ;# soft blockage at each end of a column chan
 set strip_width(west) 40.0
 set strip_width(east) 90.0
 
-# Top edges of the SRAMs sit 0.8 um above a multiple of 6.9 um, which routed
-# where 2.5 and 3.6 um overflowed.
+# Top edges of the SRAMs sit 0.8 um above a multiple of 6.9 um. The router
+# is known to reach pins along such an edge, and to overflow at 2.5 and 3.6 um.
 set sram_edge_pitch 6.9
 set sram_edge_offset 0.8
 

@@ -34,9 +34,9 @@ adds 39,950 um2 (sdfxtp over dfxtp and sedfxtp over edfxtp both add
 The row cut loses 7,900 um2 against the estimate, because rows are removed in
 whole sites and rows around each keep-out.
 
-A later synthesis of the RTL, with the threshold unit's carry-save
-multipliers, is smaller (306,165 um2 before scan), so the same outline now
+A later synthesis of the RTL, with SORT_DEPTH 4 and the threshold unit's
+carry-save multipliers, is smaller (306,165 um2 before scan), so the same outline now
 starts at about 43%. We kept the outline, since it is derived from the first
 synthesis, and the CI floorplan check holds utilization to 40-55%.
-``make`` does not rerun the sizing; ``flow/size_core.tcl`` repeats it on the
-current netlist.
+``make`` does not rerun the sizing. ``flow/size_core.tcl`` repeats it on the
+current netlist, where it gives 1971.56 x 1232.16 um for 45%.

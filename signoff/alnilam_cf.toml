@@ -11,22 +11,24 @@ gds = "build/flow/6_final.gds"
 [[mode]]
 name = "high"
 sdc = ["constraints/alnilam_cf.sdc"]
-vars = { MODE = "high" }
 
 [[mode]]
 name = "low"
 sdc = ["constraints/alnilam_cf.sdc"]
-vars = { MODE = "low" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/alnilam_cf.sdc"]
-vars = { MODE = "shift" }
 
 # SRAM
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sram_model.v"]
+
+[[timing.macro_pin]]
+name = ["g_lane*.u_lane.u_state.u_sram.u_macro/addr0*", "g_lane*.u_lane.u_state.u_sram.u_macro/addr1*", "g_lane*.u_lane.u_state.u_sram.u_macro/wmask0*"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no kit cell meets; these pins are held to the SDC's 1.0 ns limit instead"
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,100 @@
+Runs
+====
+
+Each run below decided something about the flow or the floorplan. Timing is
+setup in the high-rate mode at ss, with placement parasitics and ideal clocks
+unless a tree was built. Area is the standard-cell area with taps, as
+``report_design_area`` gives it less the eight SRAMs. Runs before r05 used
+the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `r01 <r01_outline.rst>`_ outline
+     - synthesis, 45,898 cells
+     -
+     -
+     -
+     -
+     -
+     - 326,638
+   * - `r02 <r02_fences.rst>`_ lane fences, registers
+     - global placement diverged
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r02 <r02_fences.rst>`_ lane fences, cones
+     - global placement stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r03 <r03_switch_placement.rst>`_ switch fence
+     - detailed placement
+     - -0.595
+     - -0.595
+     - not run
+     - not run
+     - not run
+     - 415,885
+   * - `r04 <r04_sram_straps.rst>`_ SRAM straps
+     - power grid, 4 of 8 bar straps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r03 <r03_switch_placement.rst>`_ switch fixed
+     - detailed placement
+     - -0.016
+     - -0.016
+     - not run
+     - not run
+     - not run
+     - 416,069
+   * - `r05 <r05_first_placement.rst>`_ second synthesis
+     - detailed placement
+     - +0.690
+     - 0
+     - not run
+     - not run
+     - not run
+     - 388,812
+   * - `r05 <r05_first_placement.rst>`_ tree trial
+     - stock clock tree
+     - -2.00
+     - -24.27
+     - -5.01 (ff)
+     - not run
+     - not run
+     - 415,066
+   * - `r06 <r06_scan_chains.rst>`_ scan chains
+     - 16 chains stitched on the placed design
+     - +0.669
+     - 0
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - `r07 <r07_clock_tree.rst>`_ designed tree
+     - designed clock tree on the placed design
+     - +0.585
+     - 0
+     - -0.084 (ff)
+     - not run
+     - not run
+     - not measured

@@ -13,30 +13,44 @@ placed database here, for 83.3 MHz at ss (1.60 V, 100 C).
 
 ## Status
 
-The block is **not signed off**. The trial netlist is placed on the designed
-floorplan; clock tree, routing, GDS and the whole sign-off run are still to
-come. Figures name the run that made them (runs/README.rst).
+The block is **not signed off**. The full RTL is placed on the designed
+floorplan and meets setup at ss in every mode with ideal clocks. The clock
+tree misses its budgets, and routing, GDS and the whole sign-off run are still
+to come. Every figure names its run (runs/README.rst); placed figures come
+from `make place` at 8 threads and are estimates where they rest on the
+typical-only SRAM view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 events per cycle | 8.000 | bench `workload`, signoff --only bench |
+| Throughput | 8 events per cycle | 8.000 | bench `workload`, `signoff --only bench` |
 | Latency | exactly 10 cycles | 10 to 10 | bench `workload` |
-| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12; 99% | signoff --only bench,coverage |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 5 survivors | signoff --only mutants |
-| Setup at ss, high mode | WNS >= 0 | PENDING | placement |
-| Setup at ss, low and shift | WNS >= 0 | PENDING | placement |
-| Hold at ss and ff | >= 0 | not run (no clock tree) | |
-| clk_core insertion delay | <= 3.5 ns | PENDING | clock-tree trial |
-| Skew | <= 0.6 ns | PENDING | clock-tree trial |
-| Static IR drop | <= 3% per rail | not run | |
+| Bench | every run passes | 12 of 12 | `signoff --only bench` |
+| Coverage | 90% of lines and branches | 99% and 99% | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | bars met, 5 survivors (doc/verification.rst) | `signoff --only mutants` |
+| Placed cells | about 37,000 planned | 45,763 (SORT_DEPTH 4, doc/plan.rst) | r05 |
+| Utilization of the placeable area | 45% at the first synthesis | 45.4% first, 46.6% placed now | r01, r05 |
+| Setup at ss, high mode | WNS >= 0 | +0.690 ns, ideal clocks | r05 |
+| Setup at ss, low and shift | WNS >= 0 | +4.354 ns, ideal clocks | r05 |
+| Hold at ss and ff | >= 0 | -0.084 ns at ff after the tree trial, not repaired | r07 |
+| clk_core insertion delay | <= 3.5 ns | 3.93 ns at ss (designed tree trial) | r07 |
+| Skew | <= 0.6 ns | 0.80 ns at ss | r07 |
+| Scan chains | 16, every chain shifts | 16 of 381 or 380 flops, shift simulation passes | r06 |
 | Source switch, clk_core phases | >= 6.0 ns | 6.000 ns on the RTL | tests/switch |
-| DRC, LVS | clean | not run | |
+| Early sign-off of the placed design | PARTIAL, nothing failed | lock, taps, sdc, constrained, exceptions pass | CI |
+| Static IR drop | <= 3% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+The planned size in the requirements is about 37,000 placed cells, and the
+specification's locked limit reads `cells = 74000`; the synthesized netlist
+(43,150 cells) is within both the limit and its 1.5 times allowance.
 
 ## Use
 
     make test          # what CI runs: sign-off function checks, model tests, flow through global placement
     make place         # synthesis, floorplan, power grid, taps, scan flops, placement and repair
-    make cts-trial     # a trial of the clock tree on the placed design
+    make scan          # 16 chains stitched on the placed design, and the shift simulation
+    make clock-tree    # the designed clock tree, with insertion delay and skew in every mode and corner
+    make cts-trial     # the stock tree builder on the placed design, for comparison
 
 Every result is rebuilt from committed files under `build/`. A stage is redone
 when the content of its inputs changes.
