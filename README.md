@@ -44,6 +44,10 @@ The planned size in the requirements is about 37,000 placed cells, and the
 specification's locked limit reads `cells = 74000`; the synthesized netlist
 (43,150 cells) is within both the limit and its 1.5 times allowance.
 
+Open items stand in `signoff/pending`: the clock insertion delay and skew,
+which the project's own `scripts/clock_report.tcl` measures. No item is held
+against the `signoff` command itself.
+
 ## Use
 
     make test          # what CI runs: sign-off function checks, model tests, flow through global placement
