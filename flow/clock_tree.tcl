@@ -70,9 +70,9 @@ set band_y [expr {($north_row_bottom + $south_row_top) / 2}]
 utl::info FLW 81 "SRAM columns at [join $column_centres {, }] um, channels at [join $channel_centres {, }] um, band at y $band_y um"
 
 # TAP LOCATIONS
-# Each side of the band has a tap for every SRAM column, for every channel
-# between two columns, and for each strip with the channel beside it.
-set tap_offset 40.0
+# Each side of the band has a tap place for every SRAM column, for every
+# channel between two columns, and for each strip with the channel beside it.
+set tap_offset 20.0
 foreach side {north south} sign {1 -1} {
     set y [expr {$band_y + $sign * $tap_offset}]
     set tap_location(west_$side) [list [expr {($core_x0 + $west_macro_edge) / 2}] $y]
@@ -135,12 +135,13 @@ proc tree_buffer {master name location args} {
 
 # FUNCTIONAL CLOCK GATES
 # Each gate's registers are split by k-means into clusters of about
-# leaf_sinks, and every cluster gets its own copy of the gate at its
-# centroid, which drives the registers without a buffer. The copies share
-# the GATE and SCE nets. One copy for each region put 0.2 to 0.4 pF of wire
-# on the two buffers below it and 1.7 ns between the tap and the registers.
-set leaf_sinks 20
-set leaf_span 150.0
+# leaf_sinks within leaf_span, and every cluster gets its own copy of the
+# gate at its centroid, which drives the registers without a buffer. The
+# copies share the GATE and SCE nets. An sdlclkp_4 keeps its edge under
+# 0.15 ns at tt only up to about 0.045 pF, so a copy drives eight registers
+# within 60 um. Copies of 20 registers within 150 um gave 0.33 ns.
+set leaf_sinks 8
+set leaf_span 60.0
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gated_count 0
 set clone_count 0
@@ -185,13 +186,13 @@ utl::info FLW 82 "functional clock gates sized up, $clone_count copies added, $g
 
 # UNGATED SINKS
 # Ungated registers are clustered the same way, and each cluster gets a
-# clkbuf_4 in place of a gate. At ss and ff a clkbuf_4 drives a cluster
-# within 0.07 ns of a loaded sdlclkp_4, with the same output slew. Each SRAM
-# clock pin gets a clkdlybuf4s18_1 beside it, which at that load comes
-# within 0.06 ns of a typical gate at both corners, so that the SRAMs are
-# clocked at the depth of the registers.
-set ungated_buffer sky130_fd_sc_hd__clkbuf_4
-set sram_buffer sky130_fd_sc_hd__clkdlybuf4s18_1
+# clkbuf_8 in place of a gate. It is 0.1 ns faster than the gate at ss, but
+# a clkbuf_4 left 0.17 ns edges where the full east strip pushed it away
+# from its registers. Each SRAM clock pin gets a clkdlybuf4s18_2 beside it,
+# which at 0.01 to 0.02 pF comes within 0.04 ns of a loaded gate at ss and
+# ff, so that the SRAMs are clocked at the depth of the registers.
+set ungated_buffer sky130_fd_sc_hd__clkbuf_8
+set sram_buffer sky130_fd_sc_hd__clkdlybuf4s18_2
 set points {}
 set sram_count 0
 foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
@@ -213,56 +214,174 @@ foreach group [cluster $points $leaf_sinks $leaf_span] {
 }
 utl::info FLW 86 "$index leaf buffers for [llength $points] ungated registers, $sram_count for SRAM clock pins"
 
-# DISTRIBUTION BUFFERS
+# TREE DRIVERS
+# A driver is placed at a location, takes the given loads onto a net of its
+# own, and is fed from the net that they were on.
+proc input_pins {object} {
+    set pins {}
+    foreach iterm [$object getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc clock_driver {master name location loads} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set input_net [[lindex $loads 0] getNet]
+    set output_net [odb::dbNet_create $block $name]
+    $output_net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output_net
+        }
+    }
+    lassign $location x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return [lindex [input_pins $inst] 0]
+}
+
+# REGIONAL LEVELS
 # Every load of clk_core is now a gate or a leaf buffer. Those of one tap's
-# region are grouped by k-means, and each group gets a buffer at its
-# centroid.
-set distribution_buffer sky130_fd_sc_hd__clkbuf_16
-set distribution_loads 12
-set distribution_span 600.0
+# region are grouped by k-means into distribution groups, and those again
+# into branch groups, each with a buf_16 at its centroid. A buf_16 keeps its
+# edge under 0.14 ns at tt up to about 0.12 pF, which is 450 um of wire with
+# a few loads, so a strip 600 um tall needs both levels. It switches 0.05 ns
+# sooner than a clkbuf_16 at ss.
+set regional_buffer sky130_fd_sc_hd__buf_16
+set distribution_loads 10
+set distribution_span 300.0
+set branch_loads 3
+set branch_span 350.0
 foreach tap [array names tap_location] {
     set tap_points($tap) {}
 }
-foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
-    lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
-    lappend tap_points([sink_region $x $y]) [list $x $y $pin]
+foreach iterm [input_pins [$block findNet clk_core]] {
+    lassign [pin_centre $iterm] x y
+    lappend tap_points([sink_region $x $y]) [list $x $y $iterm]
 }
+set distribution_count 0
+set branch_count 0
 foreach tap [lsort [array names tap_points]] {
     set tap_loads($tap) {}
     if {![llength $tap_points($tap)]} continue
+    set inputs {}
     set index 0
     foreach group [cluster $tap_points($tap) $distribution_loads $distribution_span] {
-        set loads [lmap point $group {lindex $point 2}]
-        set buffer [insert_buffer -buffer_cell $distribution_buffer -location [centroid $group] \
-            -buffer_name clk_distribution_${tap}_$index -net clk_core -load_pins $loads]
-        lappend tap_loads($tap) [get_pins -of_objects $buffer -filter "direction == input"]
+        set location [centroid $group]
+        set input [clock_driver $regional_buffer clk_distribution_${tap}_$index $location [lmap point $group {lindex $point 2}]]
+        lappend inputs [list {*}$location $input]
         incr index
     }
-    utl::info FLW 85 "region $tap: [llength $tap_points($tap)] leaf drivers, $index distribution buffers"
+    incr distribution_count $index
+    set index 0
+    foreach group [cluster $inputs $branch_loads $branch_span] {
+        lappend tap_loads($tap) [clock_driver $regional_buffer clk_branch_${tap}_$index [centroid $group] \
+            [lmap point $group {lindex $point 2}]]
+        incr index
+    }
+    incr branch_count $index
+    utl::info FLW 85 "region $tap: [llength $tap_points($tap)] leaf drivers, [llength $inputs] distribution and $index branch buffers"
+}
+
+# TAPS
+# A tap drives at most three branch buffers within 250 um. It stands at its
+# region's x, about a third of the way from the band to its branches,
+# because the channels and strips reach 600 um from the band and a tap on
+# the band gave its branches a 0.18 ns slew at tt.
+set tap_buffer sky130_fd_sc_hd__clkbuf_16
+set tap_branches 3
+set tap_span 250.0
+set tap_lift 0.35
+set tap_columns {}
+foreach tap [lsort [array names tap_loads]] {
+    if {![llength $tap_loads($tap)]} continue
+    lassign $tap_location($tap) x y
+    set points [lmap iterm $tap_loads($tap) {list {*}[pin_centre $iterm] $iterm}]
+    set index 0
+    foreach group [cluster $points $tap_branches $tap_span] {
+        set location [list $x [expr {$y + $tap_lift * ([lindex [centroid $group] 1] - $y)}]]
+        lappend tap_inputs($x) [clock_driver $tap_buffer clk_tap_${tap}_$index $location [lmap point $group {lindex $point 2}]]
+        incr index
+    }
+    if {[lsearch -real -exact $tap_columns $x] < 0} {
+        lappend tap_columns $x
+    }
+}
+
+# TAP GROUPS
+# Tap columns (all taps at one x) are paired from each end of the band
+# inwards. The centre channel's column stands alone.
+set west_columns {}
+set east_columns {}
+set tap_groups {}
+foreach x [lsort -real $tap_columns] {
+    if {abs($x - $switch_x) < 50.0} {
+        lappend tap_groups [list $x]
+    } elseif {$x < $switch_x} {
+        lappend west_columns $x
+    } else {
+        set east_columns [linsert $east_columns 0 $x]
+    }
+}
+foreach columns [list $west_columns $east_columns] {
+    for {set index 0} {$index < [llength $columns]} {incr index 2} {
+        lappend tap_groups [lrange $columns $index [expr {$index + 1}]]
+    }
 }
 
 # TRUNK AND H-TREE
-# Two root buffers beside the switch output each drive one wire of the
-# trunk down the centre channel and one arm of the band, so that no stage
-# sits at the band centre. One root for both arms saw a 0.94 ns slew at the
-# far taps, and an arm buffer at the band centre cost 0.5 ns.
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+# The long hops are clkinv_16, which drives 0.2 pF with a 0.14 ns slew at tt
+# and switches in 0.25 ns at ss, where a clkbuf_16 needs two stages. Each
+# trunk inverter drives its own wire down the centre channel to two band
+# inverters just above the band centre, one for the near and one for the
+# far tap groups of its side, and each tap group has a clkinv_16 as well.
+# The root is a clkinv_8, because the switch's NAND3 cannot drive a larger
+# cell, and it makes the fourth inversion.
+set repeater sky130_fd_sc_hd__clkinv_16
+set band_reach 700.0
+set near_reach 450.0
+set band_lift 60.0
 set tree_nets {}
-foreach arm {west east} {
+set group_index 0
+foreach group $tap_groups {
+    set x [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+    set side [expr {$x < $switch_x ? "west" : "east"}]
+    set reach [expr {abs($x - $switch_x) > $near_reach ? "far" : "near"}]
+    set x [expr {max($switch_x - $band_reach, min($switch_x + $band_reach, $x))}]
     set loads {}
-    foreach tap $arm_taps($arm) {
-        lappend loads {*}$tap_loads($tap)
+    foreach column $group {
+        lappend loads {*}$tap_inputs($column)
     }
-    set offset [expr {$arm eq "west" ? -3.0 : 3.0}]
-    set arm_net [lindex [tree_buffer $trunk_buffer clk_trunk_$arm [list [expr {$switch_x + $offset}] [expr {$switch_y - 8}]] \
-        -net clk_core -load_pins $loads] 1]
-    lappend tree_nets $arm_net
-    foreach tap $arm_taps($arm) {
-        if {![llength $tap_loads($tap)]} continue
-        tree_buffer $trunk_buffer clk_tap_$tap $tap_location($tap) -net $arm_net -load_pins $tap_loads($tap)
-    }
+    lappend band_loads($side,$reach) [clock_driver $repeater clk_tap_group_$group_index [list $x $band_y] $loads]
+    utl::info FLW 84 [format "tap group %d at x %.0f um, %s %s, columns %s" $group_index $x $side $reach $group]
+    incr group_index
 }
-utl::info FLW 83 "trunk nets: $tree_nets"
+set root_loads {}
+foreach side {west east} {
+    set offset [expr {$side eq "west" ? -4.0 : 4.0}]
+    set trunk_loads {}
+    foreach reach {near far} {
+        if {![info exists band_loads($side,$reach)]} continue
+        lappend trunk_loads [clock_driver $repeater clk_band_${side}_$reach [list [expr {$switch_x + $offset}] [expr {$band_y + $band_lift}]] \
+            $band_loads($side,$reach)]
+        lappend tree_nets clk_band_${side}_$reach
+    }
+    lappend root_loads [clock_driver $repeater clk_trunk_$side [list [expr {$switch_x + $offset}] [expr {$switch_y - 12}]] \
+        $trunk_loads]
+    lappend tree_nets clk_trunk_$side
+}
+clock_driver sky130_fd_sc_hd__clkinv_8 clk_root [list $switch_x [expr {$switch_y - 6}]] $root_loads
+utl::info FLW 83 "$distribution_count distribution and $branch_count branch buffers, $group_index tap groups, trunk and band nets: $tree_nets"
 
 # TRUNK RULE
 # Double width and spacing on met3 and met4 for the trunk and the H-tree.
@@ -272,26 +391,30 @@ foreach net $tree_nets {
 }
 
 # TREE CHECK
-# Every clk_core sink must hang exactly four stages below the switch (root,
-# tap, distribution buffer, gate or leaf buffer).
+# Every clk_core sink must hang exactly eight stages below the switch (root,
+# trunk, band, tap group, tap, branch, distribution buffer, gate or leaf
+# buffer), behind an even number of inverters.
+set tree_depth 8
 set tree_cells {}
 set sink_depths {}
-set frontier [list [$block findNet clk_core]]
+set frontier [list [list [$block findNet clk_core] 0]]
 set depth 0
 while {[llength $frontier]} {
     set next {}
-    foreach net $frontier {
+    foreach entry $frontier {
+        lassign $entry net inverted
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {__(clkbuf|clkdlybuf4s\d+|sdlclkp)_\d+$} [[$inst getMaster] getName]]} {
-                dict incr sink_depths $depth
+            set master [[$inst getMaster] getName]
+            if {![regexp {__(buf|clkbuf|clkinv|clkdlybuf4s\d+|sdlclkp)_\d+$} $master]} {
+                dict incr sink_depths [expr {$inverted ? "$depth inverted" : $depth}]
                 continue
             }
             lappend tree_cells [list $inst {*}[$inst getLocation]]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend next [$output getNet]
+                    lappend next [list [$output getNet] [expr {$inverted ^ [string match *clkinv* $master]}]]
                 }
             }
         }
@@ -299,10 +422,12 @@ while {[llength $frontier]} {
     set frontier $next
     incr depth
 }
-if {[dict size $sink_depths] != 1 || [dict keys $sink_depths] != 4} {
-    utl::error FLW 87 "clk_core sinks by stages below the switch: $sink_depths, where every sink needs 4"
+if {[dict size $sink_depths] != 1 || [dict keys $sink_depths] != $tree_depth} {
+    utl::error FLW 87 "clk_core sinks by stages below the switch: $sink_depths, where every sink needs $tree_depth stages and an even number of inverters"
 }
-utl::info FLW 87 "[dict get $sink_depths 4] clk_core sinks, each 4 stages below the switch, [llength $tree_cells] tree cells"
+utl::info FLW 87 "[dict get $sink_depths $tree_depth] clk_core sinks, each $tree_depth stages below the switch, [llength $tree_cells] tree cells"
+
+global_connect
 
 # ENABLE NETS
 # A gate's enable now reaches up to 31 copies across its lane, and the
@@ -313,7 +438,7 @@ repair_design
 
 # LEGALIZATION
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {800 800}
 check_placement
 set displacement 0.0
 foreach cell $tree_cells {

@@ -3,8 +3,8 @@
 # of the target size, or wider than span (half perimeter, um), is then
 # halved along its longer side. A group under half the target joins the
 # nearest group that stays within both limits. Under a quarter it joins the
-# nearest group however wide that makes it, because a lone register would
-# otherwise be clocked early.
+# nearest group up to three times the span, because a lone register would
+# otherwise be clocked early, and stays alone beyond that.
 proc centroid {points} {
     set sum_x 0.0
     set sum_y 0.0
@@ -86,7 +86,7 @@ proc cluster {points size span} {
                 set group [lindex $groups $index]
                 if {$index == $small_index || [llength $group] + [llength $small] > $size * 5 / 4} continue
                 lassign [extent [concat $group $small]] width height
-                if {$width + $height > $span && [llength $small] >= $size / 4} continue
+                if {$width + $height > $span && ([llength $small] >= $size / 4 || $width + $height > 3 * $span)} continue
                 lassign [centroid $group] x y
                 set distance [expr {abs($x - $small_x) + abs($y - $small_y)}]
                 if {$distance < $best_distance} {
