@@ -60,10 +60,11 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 	cp $(SYNTH_RESULT) $@
 
 # PHYSICAL STAGES
-# Each stage reads the previous database and writes its own.
+# Each stage reads the previous database and writes its own. A fourth
+# argument names further scripts that the stage sources.
 define stage
 $(STAMPS)/$(2): $(BUILD)/$(1) $(MACRO_VIEWS) FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1) flow/$(2).tcl $(FLOW_TCL) $(MACRO_VIEWS)
+	@$$(STAMP) $$@ $(BUILD)/$(1) flow/$(2).tcl $(FLOW_TCL) $(MACRO_VIEWS) $(4)
 
 $(BUILD)/$(3): $(STAMPS)/$(2)
 	mkdir -p $(LOGS)
@@ -80,8 +81,8 @@ $(eval $(call stage,7_place.odb,cts_trial,8_cts_trial.odb))
 
 # SCAN, CLOCK TREE AND ROUTING
 $(eval $(call stage,7_place.odb,scan_stitch,7_scan.odb))
-$(eval $(call stage,7_scan.odb,clock_tree,8_cts.odb))
-$(eval $(call stage,8_cts.odb,repair_tree,9_repair.odb))
+$(eval $(call stage,7_scan.odb,clock_tree,8_cts.odb,flow/tree_util.tcl))
+$(eval $(call stage,8_cts.odb,repair_tree,9_repair.odb,flow/tree_util.tcl))
 $(eval $(call stage,9_repair.odb,global_route,10_groute.odb))
 $(eval $(call stage,10_groute.odb,detail_route,11_route.odb))
 $(eval $(call stage,11_route.odb,fill,12_fill.odb))

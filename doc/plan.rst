@@ -151,24 +151,35 @@ placed cells: 43,150 synthesized cells (306,165 um2 before scan) and 45,829
 placed cells after repair. We record the corrected planned size as 46,000
 placed cells. The difference is the delay mapping, not function.
 
-The core is sized once, from the first synthesis with every clk_core flop
+The core was first sized from the first synthesis with every clk_core flop
 counted at the area of its scan twin (366,588 um2), for 45% of the placeable
-area, W = 1.6 H and 10 um keep-outs round the SRAMs:
+area, W = 1.6 H and 10 um keep-outs round the SRAMs. That outline (1993.64 x
+1245.76 um) did not route. Every west-east wire must pass each SRAM column in
+the height that the two rows leave free, and the lanes spread over two or
+three columns because the room beside their own SRAM was too small. We then
+fixed the outline by the routing instead:
 
 =======================================  ===============================
 Quantity                                 Value
 =======================================  ===============================
-Die                                      2002.84 x 1256.64 um (2.517 mm2)
-Core                                     1993.64 x 1245.76 um (2.484 mm2)
+Die                                      2062.64 x 1302.88 um (2.687 mm2)
+Core                                     2053.44 x 1292.00 um (2.653 mm2)
 SRAMs with keep-outs                     8 x 417.5 x 499.78 um
-Placeable area as cut                    806,729 um2
-Utilization at the first synthesis       45.4%
+Central region, SRAM row to SRAM row     306.8 um
+Column channels, SRAM to SRAM            80.2 um
+Placeable area as cut                    821,927 um2
+Utilization at the first synthesis       44.6%
 =======================================  ===============================
 
-The SRAM rows sit with their top edges 0.8 um above a multiple of 6.9 um, the
-column channels are 60.2 um from SRAM to SRAM, and the central band is 50 um
-high. The west strip (40 um) holds the input registers and the east strip
-(90 um) the alignment and output registers.
+The SRAM rows sit 10 um inside the core edges, with their top edges 0.8 um
+above a multiple of 6.9 um, so the outer channels are the keep-out alone and
+carry only wires. The column channels keep rows only within 100 um of the
+central region and beside the SRAMs, with a routing-only spine of 20 um down
+the middle of each. The centre channel keeps its rows up to the north edge
+for the clock switch. These routing-only areas are not placeable, so they
+count as blocked channels in the utilization. The central band is 50 um high.
+The west strip (40 um) holds the input registers and the east strip (90 um)
+the alignment and output registers.
 
 Floorplan
 ---------
@@ -197,12 +208,13 @@ west strip, the east strip and the band are fences for the input registers,
 the output stage and the threshold unit. Per-lane fences did not place (a
 fence must be one rectangle in OpenROAD's placer), so each lane is kept beside
 its SRAM by its pins and connectivity. Rows and channels under 14 um carry a
-placement blockage, and the channel mouths carry soft blockages.
+placement blockage or lose their rows, and the channel mouths carry soft
+blockages.
 
 The grid has met1 rails, met4 straps at 27.6 um and met5 straps at 54.4 um.
 Each SRAM gets a met5 strap along each of its four supply bars, joined by via4
 over the bar's length. Supplies are fed at both ends of every met5 strap on
-the west and east edges, 52 points for vccd1 and 54 for vssd1. Signals route
+the west and east edges, 56 points for each supply. Signals route
 on met1 to met4.
 
 Clocking
@@ -228,6 +240,16 @@ The insertion budget at ss is 3.5 ns from the clock pin: 0.7 ns through the
 switch, 1.8 ns of trunk down the centre channel to the band, and 1.0 ns from
 the H-tree through the functional clock gates to the registers. The skew
 budget is 0.6 ns over all clk_core sinks, the SRAM clock pins included.
+
+The built tree also holds every clock pin to 150 ps of slew at the typical
+corner, as sign-off requires, so no tree net carries more than its driver
+can switch in that time. Every sink hangs eight stages below the switch,
+behind an even number of inverters: a clkinv_8 root, a clkinv_16 trunk to
+each side and two band inverters, clkinv_16 tap groups, clkbuf_16 taps,
+buf_16 branch and distribution buffers, and at the leaves a copy of the
+functional clock gate (sdlclkp_4) for about eight registers within 60 um.
+Ungated clusters get a clkbuf_8 and each SRAM clock pin a clkdlybuf4s18_2,
+whose delays match a loaded gate within 0.04 ns at ss and ff.
 
 IR drop
 -------

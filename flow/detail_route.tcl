@@ -10,12 +10,8 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # Signals stay on met1 to met4, since met5 carries the supply straps.
 file mkdir $build/reports
-# While the global route still overflows, the router stops after its first
-# pass, so that a layout that cannot come out clean reaches sign-off in
-# bounded time. The first pass took 31 minutes and left 107,452 violations,
-# and each later pass another 30 minutes.
-set route_args [list -droute_end_iter 1 \
-    -output_drc $build/reports/11_route_drc.rpt -verbose 1]
+file delete -force $build/reports/11_route_drc.rpt
+set route_args [list -output_drc $build/reports/11_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
@@ -30,15 +26,23 @@ if {$router_violations == 0 && [file size $build/reports/11_route_drc.rpt] > 0} 
     set router_violations -1
 }
 utl::info FLW 62 "$router_violations router violations"
-set round 0
-while {$router_violations == 0 && [check_antennas] && $round < 3} {
-    repair_antennas -ratio_margin 10
-    detailed_route {*}$route_args
-    incr round
-}
+
+# The route is saved before the diodes go in. Their legalization can fail
+# where the strips are full (DPL-0036), and the route before it then stands.
 check_antennas -report_file $build/reports/11_antennas.rpt
 if {![design_is_routed]} {
     utl::warn FLW 61 "unrouted nets remain after detailed routing"
 }
-
 write_db $build/11_route.odb
+
+set round 0
+while {$router_violations == 0 && [check_antennas] && $round < 2} {
+    if {[catch {repair_antennas -ratio_margin 10} message]} {
+        utl::warn FLW 65 "antenna repair stopped, the route before it is kept: $message"
+        exit 0
+    }
+    detailed_route {*}$route_args
+    incr round
+    check_antennas -report_file $build/reports/11_antennas.rpt
+    write_db $build/11_route.odb
+}

@@ -82,7 +82,7 @@ if {$router_violations == 0 && ($worst_setup < 0 || $worst_hold < 0 || $slew_vio
         }
     }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
+    detailed_placement -max_displacement {800 800}
     check_placement -verbose
 
     # REROUTE

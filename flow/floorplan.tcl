@@ -91,11 +91,65 @@ foreach gap $gaps {
         }
     }
 }
+# ROUTING-ONLY AREAS
+# The outer channels and the far ends of the column channels carry wires
+# only. Their rows are removed rather than blocked, because the placer counts
+# every blockage inside every fence. The centre channel also keeps rows under
+# the north edge, where the clock switch sits below the clock pins.
+proc remove_rows {left right bottom top} {
+    global block dbu
+    set left [expr {round($left * $dbu)}]
+    set right [expr {round($right * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < round($bottom * $dbu) - 1 || [$box yMax] > round($top * $dbu) + 1
+                || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set cut0 [expr {$x0 + (max(0, $left - $x0) / $site_width) * $site_width}]
+        set cut1 [expr {$x0 + ((max(0, $right - $x0) + $site_width - 1) / $site_width) * $site_width}]
+        if {$cut0 - $x0 >= 10 * $site_width} {
+            odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL [expr {($cut0 - $x0) / $site_width}] $site_width
+        }
+        if {$x1 - $cut1 >= 10 * $site_width} {
+            odb::dbRow_create $block ${name}_east $site $cut1 $y $orient HORIZONTAL [expr {($x1 - $cut1) / $site_width}] $site_width
+        }
+    }
+}
+
+set rows_left [expr {$sram_left(0) - $sram_keepout}]
+set rows_right [expr {$sram_right(3) + $sram_keepout}]
 foreach {outer_low outer_high} [list $core_bottom [expr {$south_bottom - $sram_keepout}] [expr {$north_top + $sram_keepout}] $core_top] {
     if {$outer_high > $outer_low && $outer_high - $outer_low < $short_channel} {
-        odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($outer_low * $dbu)}] \
-            [expr {round($core_right * $dbu)}] [expr {round($outer_high * $dbu)}]
+        remove_rows $rows_left $rows_right $outer_low $outer_high
     }
+}
+for {set column 0} {$column < 3} {incr column} {
+    set left [expr {$sram_right($column) + $sram_keepout}]
+    set right [expr {$sram_left([expr {$column + 1}]) - $sram_keepout}]
+    remove_rows $left $right [expr {$south_bottom - $sram_keepout}] [expr {$south_top - $channel_row_depth}]
+    if {$column == 1} {
+        remove_rows $left $right [expr {$north_bottom + $channel_row_depth}] [expr {$north_top - $switch_rows}]
+    } else {
+        remove_rows $left $right [expr {$north_bottom + $channel_row_depth}] [expr {$north_top + $sram_keepout}]
+    }
+
+    # A spine down the middle of each channel carries the wires between the
+    # central region and the SRAM pins further out, clear of cell pins.
+    set middle [expr {($left + $right) / 2.0}]
+    set spine_left [expr {$middle - $channel_spine / 2.0}]
+    set spine_right [expr {$middle + $channel_spine / 2.0}]
+    set spine_top [expr {$column == 1 ? $north_top - $switch_rows : $north_top + $sram_keepout}]
+    remove_rows $spine_left $spine_right [expr {$south_bottom - $sram_keepout}] $south_top
+    remove_rows $spine_left $spine_right $north_bottom $spine_top
 }
 
 # CHANNEL MOUTHS

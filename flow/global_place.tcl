@@ -73,7 +73,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
 # Legal from here on, so that the floorplan check judges real positions.
-detailed_placement
+# Buffers that the timing-driven placer adds over an SRAM or in a
+# routing-only channel can lie further from a row than the default search.
+detailed_placement -max_displacement {800 800}
 check_placement -verbose
 
 estimate_parasitics -placement

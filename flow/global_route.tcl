@@ -21,6 +21,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # GLOBAL ROUTE
 file mkdir $build/reports
+file delete -force $build/reports/10_congestion.rpt $build/reports/10_congestion_repair.rpt
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/10_congestion.rpt -verbose
 
@@ -30,14 +31,29 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 global_route -start_incremental
-detailed_placement
+# A repeater that lands over an SRAM or in a routing-only channel can lie
+# further from a row than the legalizer's default search.
+detailed_placement -max_displacement {800 800}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_repair.rpt
 
 # ANTENNAS
-# Checked here and repaired after detailed routing. With the route still
-# overflowing, the re-route after repair_antennas placed 2,391 diodes had not
-# ended after 25 minutes.
+# Jumpers go in on the global route, with a margin, so that the detailed
+# router finds few nets to mend. Diodes are left to the routed layout: here
+# their legalization failed in the full east strip (DPL-0036). On a route
+# that still overflows, the re-route after a repair did not end in 25
+# minutes, so it is then only checked.
+# The router writes no report when nothing overflows.
+set overflow_cells 0
+if {[file exists $build/reports/10_congestion_repair.rpt]} {
+    set report [open $build/reports/10_congestion_repair.rpt]
+    set overflow_cells [regexp -all -line {^violation type} [read $report]]
+    close $report
+}
+utl::info FLW 64 "$overflow_cells congested gcells after repair"
 global_connect
+if {$overflow_cells < 1000} {
+    repair_antennas -jumper_only -iterations 5 -ratio_margin 30
+}
 check_antennas -report_file $build/reports/10_antennas.rpt
 
 estimate_parasitics -global_routing

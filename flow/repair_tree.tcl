@@ -40,7 +40,8 @@ repair_timing -hold -hold_margin 0.08 -repair_tns 100
 
 # LEGALIZATION
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+# Repeaters over an SRAM or in a routing-only channel lie far from a row.
+detailed_placement -max_displacement {800 800}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -108,7 +108,8 @@ proc output_net {inst} {
 
 set record [open $build/7_scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$port getNet]
     foreach inst $order($chain) {
         set scd [$inst findITerm SCD]
         if {[$scd getNet] ne "NULL"} {
@@ -117,6 +118,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $scd connect $previous
         set previous [output_net $inst]
     }
+
+    # The first flop is reached through a port buffer, like every other input.
+    lassign [$port getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set y [expr {min($y, [$core yMax] - 5 * $dbu)}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [[$port getNet] getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name scan_in_${chain}_port
 
     # The scan_out port buffer loses its tie input. The tie cell goes only
     # when nothing else is left on it, because synthesis shares one tie among
@@ -161,7 +169,7 @@ close $record
 estimate_parasitics -placement
 repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {800 800}
 check_placement -verbose
 check_timing_setup
 

@@ -1,15 +1,19 @@
 # FLOORPLAN
-# Core outline, fixed at RTL freeze. Sized by flow/size_core.tcl for 45% of
-# the placeable area at the first synthesis, with width 1.6 times height, on
-# the site and row grid.
-set core_width 1993.64
-set core_height 1245.76
+# Core outline, fixed at RTL freeze. flow/size_core.tcl gave the first
+# estimate. The height now gives the lanes room beside their SRAMs and the
+# width the channels that the SRAM pins need, at about 45% of the placeable
+# area at the first synthesis.
+set core_width 2053.44
+set core_height 1292.00
 set die_margin_x 4.6
 set die_margin_y 5.44
 
 set sram_keepout 10.0
-set column_channel 60.2            ;# SRAM edge to SRAM edge
-set outer_channel_min 25.0         ;# core edge to the outer SRAM edge
+set column_channel 80.2            ;# SRAM edge to SRAM edge
+set outer_channel_min 10.0         ;# core edge to the outer SRAM edge, routing only
+set channel_row_depth 100.0        ;# column channel rows kept next to the central region
+set channel_spine 20.0             ;# routing-only strip down the middle of each column channel
+set switch_rows 40.0               ;# centre channel rows kept under the north edge
 set band_height 50.0
 set short_channel 14.0             ;# narrower rows get no taps, so they are blocked
 set mouth_depth 20.0               ;# soft blockage at each end of a column channel

@@ -1,9 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 source $root/flow/settings.tcl
 
-# Sizes the core for the target utilization of the placeable area, counting
-# every flop at the area of its scan twin. The result is typed into
-# settings.tcl, where it stays fixed from RTL freeze.
+# A first estimate of the core for the target utilization, counting every
+# flop at the area of its scan twin and all but the SRAMs and their
+# keep-outs as placeable. The routing-only channels of the floorplan come on
+# top of it.
 read_design netlist
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -98,3 +98,59 @@ the first synthesis.
      - not run
      - not run
      - not measured
+   * - `r08 <r08_own_checks.rst>`_ own checks
+     - own scripts on the tree database
+     - +0.37
+     - 0
+     - +0.08
+     - not run
+     - not run
+     - not measured
+   * - `r09 <r09_clock_tree_gates.rst>`_ gate copies
+     - clock tree v2 and repair
+     - +0.37
+     - 0
+     - +0.08
+     - not run
+     - not run
+     - not measured
+   * - `r10 <r10_first_route.rst>`_ first route
+     - detailed route, two passes
+     - +0.07 (global route)
+     - 0
+     - +0.06
+     - 25,482
+     - 20,949 (router)
+     - not measured
+   * - `r11 <r11_routability.rst>`_ routability trials
+     - global route, untimed placements
+     -
+     -
+     -
+     - 19,219 to 49,845
+     -
+     -
+   * - `r12 <r12_first_signoff.rst>`_ first whole sign-off
+     - sign-off on the first route
+     - -0.872 (extracted)
+     - see record
+     - +0.001
+     - 25,482
+     - 26,722 (deck)
+     - 404,193
+   * - `r13 <r13_routable_outline.rst>`_ outline step 1
+     - global route
+     - +0.15 (tree)
+     - 0
+     - +0.08
+     - 5,555
+     - not run
+     - not measured
+   * - `r13 <r13_routable_outline.rst>`_ outline step 2, `r14 <r14_clock_slew.rst>`_ tree v3
+     - global route
+     - 0.00 (tree)
+     - 0
+     - +0.08
+     - 1,625
+     - not run
+     - not measured

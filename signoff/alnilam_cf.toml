@@ -2,10 +2,14 @@ include = "signoff/alnilam_cf.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder, so that a copy of the layout can be judged as well
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
@@ -42,8 +46,8 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # Feed points at both ends of every met5 strap, written by flow/power_sources.tcl
-sources.VDD = [["met5", 0.800, 37.250], ["met5", 2002.040, 37.250], ["met5", 0.800, 55.640], ["met5", 2002.040, 55.640], ["met5", 0.800, 110.040], ["met5", 2002.040, 110.040], ["met5", 0.800, 164.440], ["met5", 2002.040, 164.440], ["met5", 0.800, 218.840], ["met5", 2002.040, 218.840], ["met5", 0.800, 273.240], ["met5", 2002.040, 273.240], ["met5", 0.800, 327.640], ["met5", 2002.040, 327.640], ["met5", 0.800, 382.040], ["met5", 2002.040, 382.040], ["met5", 0.800, 436.440], ["met5", 2002.040, 436.440], ["met5", 0.800, 490.840], ["met5", 2002.040, 490.840], ["met5", 0.800, 505.770], ["met5", 2002.040, 505.770], ["met5", 0.800, 545.240], ["met5", 2002.040, 545.240], ["met5", 0.800, 599.640], ["met5", 2002.040, 599.640], ["met5", 0.800, 654.040], ["met5", 2002.040, 654.040], ["met5", 0.800, 708.440], ["met5", 2002.040, 708.440], ["met5", 0.800, 747.950], ["met5", 2002.040, 747.950], ["met5", 0.800, 762.840], ["met5", 2002.040, 762.840], ["met5", 0.800, 817.240], ["met5", 2002.040, 817.240], ["met5", 0.800, 871.640], ["met5", 2002.040, 871.640], ["met5", 0.800, 926.040], ["met5", 2002.040, 926.040], ["met5", 0.800, 980.440], ["met5", 2002.040, 980.440], ["met5", 0.800, 1034.840], ["met5", 2002.040, 1034.840], ["met5", 0.800, 1089.240], ["met5", 2002.040, 1089.240], ["met5", 0.800, 1143.640], ["met5", 2002.040, 1143.640], ["met5", 0.800, 1198.040], ["met5", 2002.040, 1198.040], ["met5", 0.800, 1216.470], ["met5", 2002.040, 1216.470]]
-sources.VSS = [["met5", 0.800, 28.440], ["met5", 2002.040, 28.440], ["met5", 0.800, 33.850], ["met5", 2002.040, 33.850], ["met5", 0.800, 82.840], ["met5", 2002.040, 82.840], ["met5", 0.800, 137.240], ["met5", 2002.040, 137.240], ["met5", 0.800, 191.640], ["met5", 2002.040, 191.640], ["met5", 0.800, 246.040], ["met5", 2002.040, 246.040], ["met5", 0.800, 300.440], ["met5", 2002.040, 300.440], ["met5", 0.800, 354.840], ["met5", 2002.040, 354.840], ["met5", 0.800, 409.240], ["met5", 2002.040, 409.240], ["met5", 0.800, 463.640], ["met5", 2002.040, 463.640], ["met5", 0.800, 509.170], ["met5", 2002.040, 509.170], ["met5", 0.800, 518.040], ["met5", 2002.040, 518.040], ["met5", 0.800, 572.440], ["met5", 2002.040, 572.440], ["met5", 0.800, 626.840], ["met5", 2002.040, 626.840], ["met5", 0.800, 681.240], ["met5", 2002.040, 681.240], ["met5", 0.800, 735.640], ["met5", 2002.040, 735.640], ["met5", 0.800, 744.550], ["met5", 2002.040, 744.550], ["met5", 0.800, 790.040], ["met5", 2002.040, 790.040], ["met5", 0.800, 844.440], ["met5", 2002.040, 844.440], ["met5", 0.800, 898.840], ["met5", 2002.040, 898.840], ["met5", 0.800, 953.240], ["met5", 2002.040, 953.240], ["met5", 0.800, 1007.640], ["met5", 2002.040, 1007.640], ["met5", 0.800, 1062.040], ["met5", 2002.040, 1062.040], ["met5", 0.800, 1116.440], ["met5", 2002.040, 1116.440], ["met5", 0.800, 1170.840], ["met5", 2002.040, 1170.840], ["met5", 0.800, 1219.870], ["met5", 2002.040, 1219.870], ["met5", 0.800, 1225.240], ["met5", 2002.040, 1225.240]]
+sources.VDD = [["met5", 0.800, 23.450], ["met5", 2061.840, 23.450], ["met5", 0.800, 39.040], ["met5", 2061.840, 39.040], ["met5", 0.800, 93.440], ["met5", 2061.840, 93.440], ["met5", 0.800, 147.840], ["met5", 2061.840, 147.840], ["met5", 0.800, 202.240], ["met5", 2061.840, 202.240], ["met5", 0.800, 256.640], ["met5", 2061.840, 256.640], ["met5", 0.800, 311.040], ["met5", 2061.840, 311.040], ["met5", 0.800, 365.440], ["met5", 2061.840, 365.440], ["met5", 0.800, 419.840], ["met5", 2061.840, 419.840], ["met5", 0.800, 474.240], ["met5", 2061.840, 474.240], ["met5", 0.800, 491.970], ["met5", 2061.840, 491.970], ["met5", 0.800, 528.640], ["met5", 2061.840, 528.640], ["met5", 0.800, 583.040], ["met5", 2061.840, 583.040], ["met5", 0.800, 637.440], ["met5", 2061.840, 637.440], ["met5", 0.800, 691.840], ["met5", 2061.840, 691.840], ["met5", 0.800, 746.240], ["met5", 2061.840, 746.240], ["met5", 0.800, 800.640], ["met5", 2061.840, 800.640], ["met5", 0.800, 810.050], ["met5", 2061.840, 810.050], ["met5", 0.800, 855.040], ["met5", 2061.840, 855.040], ["met5", 0.800, 909.440], ["met5", 2061.840, 909.440], ["met5", 0.800, 963.840], ["met5", 2061.840, 963.840], ["met5", 0.800, 1018.240], ["met5", 2061.840, 1018.240], ["met5", 0.800, 1072.640], ["met5", 2061.840, 1072.640], ["met5", 0.800, 1127.040], ["met5", 2061.840, 1127.040], ["met5", 0.800, 1181.440], ["met5", 2061.840, 1181.440], ["met5", 0.800, 1235.840], ["met5", 2061.840, 1235.840], ["met5", 0.800, 1278.570], ["met5", 2061.840, 1278.570], ["met5", 0.800, 1290.240], ["met5", 2061.840, 1290.240]]
+sources.VSS = [["met5", 0.800, 11.840], ["met5", 2061.840, 11.840], ["met5", 0.800, 20.050], ["met5", 2061.840, 20.050], ["met5", 0.800, 66.240], ["met5", 2061.840, 66.240], ["met5", 0.800, 120.640], ["met5", 2061.840, 120.640], ["met5", 0.800, 175.040], ["met5", 2061.840, 175.040], ["met5", 0.800, 229.440], ["met5", 2061.840, 229.440], ["met5", 0.800, 283.840], ["met5", 2061.840, 283.840], ["met5", 0.800, 338.240], ["met5", 2061.840, 338.240], ["met5", 0.800, 392.640], ["met5", 2061.840, 392.640], ["met5", 0.800, 447.040], ["met5", 2061.840, 447.040], ["met5", 0.800, 495.370], ["met5", 2061.840, 495.370], ["met5", 0.800, 501.440], ["met5", 2061.840, 501.440], ["met5", 0.800, 555.840], ["met5", 2061.840, 555.840], ["met5", 0.800, 610.240], ["met5", 2061.840, 610.240], ["met5", 0.800, 664.640], ["met5", 2061.840, 664.640], ["met5", 0.800, 719.040], ["met5", 2061.840, 719.040], ["met5", 0.800, 773.440], ["met5", 2061.840, 773.440], ["met5", 0.800, 806.650], ["met5", 2061.840, 806.650], ["met5", 0.800, 827.840], ["met5", 2061.840, 827.840], ["met5", 0.800, 882.240], ["met5", 2061.840, 882.240], ["met5", 0.800, 936.640], ["met5", 2061.840, 936.640], ["met5", 0.800, 991.040], ["met5", 2061.840, 991.040], ["met5", 0.800, 1045.440], ["met5", 2061.840, 1045.440], ["met5", 0.800, 1099.840], ["met5", 2061.840, 1099.840], ["met5", 0.800, 1154.240], ["met5", 2061.840, 1154.240], ["met5", 0.800, 1208.640], ["met5", 2061.840, 1208.640], ["met5", 0.800, 1263.040], ["met5", 2061.840, 1263.040], ["met5", 0.800, 1281.970], ["met5", 2061.840, 1281.970]]
 
 # CROSSINGS
 [[crossing]]
