@@ -119,7 +119,7 @@ gds: $(BUILD)/6_final.gds
 # of what it does not measure. Both run, and either failing fails the target.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
-	status=0; signoff run signoff/alnilam_cf.toml 2>&1 | tee build/signoff.log || status=1; \
+	status=0; signoff run signoff/alnilam_cf.toml -j $(THREADS) --record 2>&1 | tee build/signoff.log || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 include scripts/own_checks.mk

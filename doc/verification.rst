@@ -3,8 +3,8 @@ Verification
 
 The specification is the interface note, and the reference model
 (``model/alnilam_cf.py``) implements it cycle by cycle at the ports. The
-testbench was written from the specification by a different author than the
-RTL. It replays cases generated from the model (``tests/gen_cases.py`` writes
+testbench was written from the specification, independently of the RTL.
+It replays cases generated from the model (``tests/gen_cases.py`` writes
 ``tests/cases/*.hex``) and compares every output port in every clk_core cycle.
 
 Bench runs

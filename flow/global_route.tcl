@@ -37,23 +37,11 @@ detailed_placement -max_displacement {800 800}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_repair.rpt
 
 # ANTENNAS
-# Jumpers go in on the global route, with a margin, so that the detailed
-# router finds few nets to mend. Diodes are left to the routed layout: here
-# their legalization failed in the full east strip (DPL-0036). On a route
-# that still overflows, the re-route after a repair did not end in 25
-# minutes, so it is then only checked.
-# The router writes no report when nothing overflows.
-set overflow_cells 0
-if {[file exists $build/reports/10_congestion_repair.rpt]} {
-    set report [open $build/reports/10_congestion_repair.rpt]
-    set overflow_cells [regexp -all -line {^violation type} [read $report]]
-    close $report
-}
-utl::info FLW 64 "$overflow_cells congested gcells after repair"
+# Checked here and repaired by diodes on the routed layout. Diodes placed
+# here failed legalization in the full east strip (DPL-0036), and after
+# repair_antennas -jumper_only the routes were gone (EST-0005) while 917
+# violations remained.
 global_connect
-if {$overflow_cells < 1000} {
-    repair_antennas -jumper_only -iterations 5 -ratio_margin 30
-}
 check_antennas -report_file $build/reports/10_antennas.rpt
 
 estimate_parasitics -global_routing
