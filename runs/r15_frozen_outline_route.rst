@@ -69,8 +69,8 @@ Detailed route
 --------------
 
 The router's first two passes left 56,549 and then 45,594 violations, at
-about 15 minutes a pass. The uncapped route did not finish within the
-session. For a whole sign-off run on this outline we routed a copy of the
+about 15 minutes a pass. At that rate the uncapped route could not end
+within the session, so it was stopped during its third pass. For a whole sign-off run on this outline we routed a copy of the
 global-route database with ``-droute_end_iter 1`` (two passes, 7 threads),
 and took it through fill, extraction, the ECO stage (which passes a route
 with violations through unchanged), the final views and the GDS with the

@@ -6,58 +6,73 @@ one 4x4 cluster that arrive within a programmable coincidence window, sets each
 cluster's order from its background rate in the frame gap, and passes every
 completed group to the histogram engine exactly ten clk_core cycles after the
 event that completed it. It is one flat sky130hd block with eight
-`sky130_sram_1kbyte_1rw1r_32x256_8` memories, built from SystemVerilog to a
-placed database here, for 83.3 MHz at ss (1.60 V, 100 C).
+`sky130_sram_1kbyte_1rw1r_32x256_8` memories, built from SystemVerilog to GDS here, for 83.3 MHz at ss (1.60 V,
+100 C).
 
-![Placed block](runs/layout_place.png)
+![Placed and globally routed block, frozen outline](runs/layout_place.png)
 
 ## Status
 
-The block is **not signed off**. The full RTL is placed on the designed
-floorplan and meets setup at ss in every mode with ideal clocks. The clock
-tree misses its budgets, and routing, GDS and the whole sign-off run are still
-to come. Every figure names its run (runs/README.rst); placed figures come
-from `make place` at 8 threads and are estimates where they rest on the
-typical-only SRAM view.
+The block is **not signed off**. The full RTL is placed, clocked and globally
+routed on the frozen outline, with 337 of overflow left, and its detailed
+route is not yet clean. Every open item is below and in
+`signoff/pending`. Every figure names its run (runs/README.rst). Flow figures
+come from `make gds` at 8 threads; paths that touch an SRAM rest on its
+typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 events per cycle | 8.000 | bench `workload`, `signoff --only bench` |
-| Latency | exactly 10 cycles | 10 to 10 | bench `workload` |
-| Bench | every run passes | 12 of 12 | `signoff --only bench` |
-| Coverage | 90% of lines and branches | 99% and 99% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | bars met, 5 survivors (doc/verification.rst) | `signoff --only mutants` |
-| Placed cells | about 37,000 planned | 45,763 (SORT_DEPTH 4, doc/plan.rst) | r05 |
-| Utilization of the placeable area | 45% at the first synthesis | 45.4% first, 46.6% placed now | r01, r05 |
-| Setup at ss, high mode | WNS >= 0 | +0.690 ns, ideal clocks | r05 |
-| Setup at ss, low and shift | WNS >= 0 | +4.354 ns, ideal clocks | r05 |
-| Hold at ss and ff | >= 0 | -0.084 ns at ff after the tree trial, not repaired | r07 |
-| clk_core insertion delay | <= 3.5 ns | 3.93 ns at ss (designed tree trial) | r07 |
-| Skew | <= 0.6 ns | 0.80 ns at ss | r07 |
-| Scan chains | 16, every chain shifts | 16 of 381 or 380 flops, shift simulation passes | r06 |
-| Source switch, clk_core phases | >= 6.0 ns | 6.000 ns on the RTL | tests/switch |
-| Early sign-off of the placed design | PARTIAL, nothing failed | lock, taps, sdc, constrained, exceptions pass | CI |
-| Static IR drop | <= 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Throughput | 8 events per cycle | 8.000 | whole sign-off run, r12 |
+| Latency | exactly 10 cycles | 10 to 10 | r12 |
+| Bench on RTL and both netlists | every run passes | 17 of 17, gatesim 24 of 24 | r12 |
+| Coverage | 90% of lines and branches | 100% and 100% | r12 |
+| Mutants | 85% overall, 70% in control | 90% and 90% | r12 |
+| Utilization of the placeable area | 45% at the first synthesis | 44.6% of 821,927 um2 | r13 |
+| Global route overflow | 0 | 337 | r15 |
+| Setup at ss, high mode | WNS >= 0 | -1.51 ns on global-route estimates | r15 |
+| Hold | >= 0 | +0.07 ns on global-route estimates | r15 |
+| Clock-pin slew at tt | <= 150 ps | 1 of 7,267 pins over (0.159 ns), placement estimates | r14 |
+| clk_core insertion delay | <= 3.5 ns | 3.476 ns at ss, placement estimates | r14 |
+| Skew | <= 0.6 ns | 0.544 ns at ss, placement estimates | r14 |
+| Detailed route | clean | 45,594 router violations after two passes | r15 |
+| Static IR drop | <= 3% per rail | 0.58% on the first outline's grid | r12 |
+| DRC, LVS, antennas | clean | failing on the first route (26,722 deck violations, 1,330 shorts, 699 antenna nets) | r12 |
+
+The whole sign-off run on the frozen outline is being made on a route of
+two passes (r15); until it is recorded, the last whole run is r12 on the
+first outline, whose verdict was FAIL (routing, antenna, drc, lvs, slack,
+clocks, electrical). Open items stand in `signoff/pending`. No item is held
+against the `signoff` command itself.
 
 The planned size in the requirements is about 37,000 placed cells, and the
 specification's locked limit reads `cells = 74000`; the synthesized netlist
-(43,150 cells) is within both the limit and its 1.5 times allowance.
+(43,142 cells) is within both.
 
-Open items stand in `signoff/pending`: the clock insertion delay and skew,
-which the project's own `scripts/clock_report.tcl` measures. No item is held
-against the `signoff` command itself.
+## RTL freeze
+
+The RTL is frozen, and so is the outline:
+
+| Quantity | Value |
+|---|---|
+| Die | 2062.64 x 1302.88 um (2.687 mm2) |
+| Core | 2053.44 x 1292.00 um (2.653 mm2) |
+| Utilization at the first synthesis | 44.6% of 821,927 um2 placeable |
+
+Later RTL changes need a reason from a report, a review or a failing test.
+CI runs coverage (`signoff --only coverage`) with the bench on every change.
 
 ## Use
 
     make test          # what CI runs: sign-off function checks, model tests, flow through global placement
     make place         # synthesis, floorplan, power grid, taps, scan flops, placement and repair
-    make scan          # 16 chains stitched on the placed design, and the shift simulation
-    make clock-tree    # the designed clock tree, with insertion delay and skew in every mode and corner
-    make cts-trial     # the stock tree builder on the placed design, for comparison
+    make gds           # scan chains, clock tree, routing, fill, ECO, final views and the GDS
+    make signoff       # the whole sign-off run on the final layout, then the project's own checks
+    make own-checks    # only the own checks: clock insertion and skew, utilization, switch, scan shift, four-state reset
+    make picture       # runs/layout_routed.png from the final DEF
 
 Every result is rebuilt from committed files under `build/`. A stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes. A whole `make signoff` from an empty
+build takes about three hours at 8 threads.
 
 ## Tools
 
