@@ -181,6 +181,14 @@ count as blocked channels in the utilization. The central band is 50 um high.
 The west strip (40 um) holds the input registers and the east strip (90 um)
 the alignment and output registers.
 
+RTL freeze
+----------
+
+The RTL is frozen with the outline of the table above: die 2062.64 x 1302.88
+um (2.687 mm2) and core 2053.44 x 1292.00 um (2.653 mm2). The layout runs
+called for no RTL change. A later RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI with the bench.
+
 Floorplan
 ---------
 
