@@ -231,7 +231,8 @@ proc clock_driver {master name location loads} {
     global block dbu
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set input_net [[lindex $loads 0] getNet]
-    set output_net [odb::dbNet_create $block $name]
+    # A net may not share its driver's name, or the Verilog netlist cannot be read.
+    set output_net [odb::dbNet_create $block ${name}_clock]
     $output_net setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
@@ -374,11 +375,11 @@ foreach side {west east} {
         if {![info exists band_loads($side,$reach)]} continue
         lappend trunk_loads [clock_driver $repeater clk_band_${side}_$reach [list [expr {$switch_x + $offset}] [expr {$band_y + $band_lift}]] \
             $band_loads($side,$reach)]
-        lappend tree_nets clk_band_${side}_$reach
+        lappend tree_nets clk_band_${side}_${reach}_clock
     }
     lappend root_loads [clock_driver $repeater clk_trunk_$side [list [expr {$switch_x + $offset}] [expr {$switch_y - 12}]] \
         $trunk_loads]
-    lappend tree_nets clk_trunk_$side
+    lappend tree_nets clk_trunk_${side}_clock
 }
 clock_driver sky130_fd_sc_hd__clkinv_8 clk_root [list $switch_x [expr {$switch_y - 6}]] $root_loads
 utl::info FLW 83 "$distribution_count distribution and $branch_count branch buffers, $group_index tap groups, trunk and band nets: $tree_nets"
