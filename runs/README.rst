@@ -154,3 +154,19 @@ the first synthesis.
      - 1,625
      - not run
      - not measured
+   * - `r15 <r15_frozen_outline_route.rst>`_ frozen outline
+     - detailed route, two passes
+     - -1.51 (global route)
+     - -12.19
+     - +0.07
+     - 337
+     - 20,340 (router)
+     - not measured
+   * - `r16 <r16_frozen_outline_signoff.rst>`_ whole sign-off
+     - sign-off on the r15 route
+     - -2.063 (extracted)
+     - -107.8
+     - +0.064 (ff)
+     - 337
+     - 9,302 (deck)
+     - 419,602

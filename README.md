@@ -9,44 +9,52 @@ event that completed it. It is one flat sky130hd block with eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` memories, built from SystemVerilog to GDS here, for 83.3 MHz at ss (1.60 V,
 100 C).
 
-![Placed and globally routed block, frozen outline](runs/layout_place.png)
+![Routed block, frozen outline, two router passes](runs/layout_routed.png)
 
 ## Status
 
-The block is **not signed off**. The full RTL is placed, clocked and globally
-routed on the frozen outline, with 337 of overflow left, and its detailed
-route is not yet clean. Every open item is below and in
-`signoff/pending`. Every figure names its run (runs/README.rst). Flow figures
-come from `make gds` at 8 threads; paths that touch an SRAM rest on its
-typical-only view and are estimates.
+The block is **not signed off**. The full RTL is placed, clocked, routed and
+streamed to GDS on the frozen outline, and the whole sign-off run on that
+layout (r16) gives SIGNOFF FAIL: 23 checks pass, and routing, antenna, drc,
+lvs, slack and electrical fail. The route is two passes of the detailed
+router, stopped for time with 20,340 violations, so the drc, lvs and routing
+counts are those of an unfinished route. Every figure names its run
+(runs/README.rst); paths that touch an SRAM rest on its typical-only view and
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 events per cycle | 8.000 | whole sign-off run, r12 |
-| Latency | exactly 10 cycles | 10 to 10 | r12 |
-| Bench on RTL and both netlists | every run passes | 17 of 17, gatesim 24 of 24 | r12 |
-| Coverage | 90% of lines and branches | 100% and 100% | r12 |
-| Mutants | 85% overall, 70% in control | 90% and 90% | r12 |
-| Utilization of the placeable area | 45% at the first synthesis | 44.6% of 821,927 um2 | r13 |
+| Throughput | 8 events per cycle | 8.000 | r16 |
+| Latency | exactly 10 cycles | 10 to 10 | r16 |
+| Bench on RTL and both netlists | every run passes | 17 of 17, gatesim 24 of 24 | r16 |
+| Coverage | 90% of lines and branches | 100% and 100% | r16 |
+| Mutants | 85% overall, 70% in control | 90% and 90% | r16 |
+| Equivalence, crossings, constraints | pass | pass | r16 |
+| Utilization of the placeable area | 45% at the first synthesis | 44.6% first, 51.1% final of 821,927 um2 | r13, r16 |
 | Global route overflow | 0 | 337 | r15 |
-| Setup at ss, high mode | WNS >= 0 | -1.51 ns on global-route estimates | r15 |
-| Hold | >= 0 | +0.07 ns on global-route estimates | r15 |
-| Clock-pin slew at tt | <= 150 ps | 1 of 7,267 pins over (0.159 ns), placement estimates | r14 |
-| clk_core insertion delay | <= 3.5 ns | 3.476 ns at ss, placement estimates | r14 |
-| Skew | <= 0.6 ns | 0.544 ns at ss, placement estimates | r14 |
-| Detailed route | clean | 45,594 router violations after two passes | r15 |
-| Static IR drop | <= 3% per rail | 0.58% on the first outline's grid | r12 |
-| DRC, LVS, antennas | clean | failing on the first route (26,722 deck violations, 1,330 shorts, 699 antenna nets) | r12 |
+| Setup, high mode, ss | WNS >= 0 | -2.063 ns, 418 endpoints (lane 4 and 5 SRAM data pins) | r16 |
+| Setup, low and shift modes, ss | WNS >= 0 | +4.050 and +4.217 ns | r16 |
+| Hold, every mode and corner | >= 0 | +0.064 ns worst (ff) | r16 |
+| Clock-pin slew at tt | <= 150 ps | 140 ps, clocks check passes | r16 |
+| clk_core insertion delay (own script) | <= 3.5 ns | 3.590 ns at ss, 1.349 ns at ff | r16 |
+| Skew (own script) | <= 0.6 ns | 0.737 ns at ss, 0.275 ns at ff | r16 |
+| Router violations | 0 | 20,340 after two passes | r15 |
+| DRC (deck) | 0 | 9,302 | r16 |
+| LVS | clean | 1,547 shorts, 53 wires at SRAM edges | r16 |
+| Antennas | 0 | 1,018 nets | r16 |
+| Static IR drop | <= 3% per rail | 0.61% (10.9 mV) | r16 |
+| Scan chains | 16, every chain shifts | 16 chains, 6,088 flops, pass | r16 |
+| Four-state reset | no unknown control output | pass | r16 |
+| Source switch, clk_core phases | >= 6.0 ns | 6.000 ns zero-delay; 5.995 ns annotated at ss (report only), ff not measured | r16 |
 
-The whole sign-off run on the frozen outline is being made on a route of
-two passes (r15); until it is recorded, the last whole run is r12 on the
-first outline, whose verdict was FAIL (routing, antenna, drc, lvs, slack,
-clocks, electrical). Open items stand in `signoff/pending`. No item is held
-against the `signoff` command itself.
+Open items stand in `signoff/pending`, each with its figure and cause. None
+is held against the `signoff` command itself. The next step is rows for
+repeaters along each SRAM's data edge, which the setup and electrical misses
+call for, and then a route run to the end.
 
 The planned size in the requirements is about 37,000 placed cells, and the
 specification's locked limit reads `cells = 74000`; the synthesized netlist
-(43,142 cells) is within both.
+(43,142 cells) and the placed design (48,449 cells) are within both.
 
 ## RTL freeze
 
