@@ -112,6 +112,8 @@ set iterm [sta::sta_to_db_pin $leaf_sta_pin]
 set leaf [$iterm getInst]
 set leaf_name [$leaf getName]
 set leaf_clock [[$iterm getMTerm] getName]
+set leaf_master [[$leaf getMaster] getName]
+set leaf_net [$iterm getNet]
 lappend kept $leaf
 set tree {}
 for {set depth 0} {$depth < 40} {incr depth} {
@@ -148,6 +150,7 @@ set enable_of {u_clock_switch.u_gate_pll pll_gate u_clock_switch.u_gate_ref ref_
 set body {}
 set names {}
 foreach inst $kept {
+    if {$inst eq $leaf && ![string match sky130_fd_sc_hd__* $leaf_master]} continue
     set connections {}
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -175,6 +178,18 @@ foreach inst $kept {
     lappend names [$inst getName] $name
     lappend body "  [[$inst getMaster] getName] $name ([join $connections {, }]);"
 }
+
+# A macro leaf (an SRAM clock pin) has no model in the bench. It is written as
+# a stand-in that has only the leaf clock pin, which still takes the wire
+# delay. The driver's delay in the SDF was computed with the macro's real load.
+set load_module ""
+if {![string match sky130_fd_sc_hd__* $leaf_master]} {
+    set load_module ${leaf_master}_clock_load
+    set name [clean_name $leaf_name]
+    lappend names $leaf_name "$name load"
+    lappend body "  $load_module $name (.$leaf_clock\([clean_name [$leaf_net getName]]\));"
+}
+
 set wires {}
 foreach line $body {
     foreach {-> wire} [regexp -all -inline {\.\w+\(([A-Za-z_]\w*)\)} $line] {
@@ -191,6 +206,9 @@ foreach wire [lsort -unique $wires] {
 }
 puts $verilog [join $body \n]
 puts $verilog "endmodule"
+if {$load_module ne ""} {
+    puts $verilog "\nmodule $load_module (input $leaf_clock);\nendmodule"
+}
 close $verilog
 
 set probes [open $work/clock_path.vh w]

@@ -26,7 +26,7 @@ def rename_endpoint(token, names, ports):
     return f"{instance}/{match.group(2)}" if instance else None
 
 
-def filter_sdf(text, names, ports):
+def filter_sdf(text, names, ports, loads):
     """Keep the path cells' own blocks and the wires between them, under the path's names."""
     text = text.rstrip()
     if not text.endswith(")"):
@@ -34,7 +34,7 @@ def filter_sdf(text, names, ports):
     header, *blocks = text[:-1].rstrip().split("\n (CELL")
     kept = []
     cells = 0
-    wires = 0
+    sinks = []
     for block in blocks:
         instance = re.search(r"\(INSTANCE ?([^)]*)\)", block)
         if instance is None:
@@ -51,14 +51,14 @@ def filter_sdf(text, names, ports):
                 sink = rename_endpoint(wire.group(3), names, ports)
                 if source and sink:
                     lines.append(f"{wire.group(1)}(INTERCONNECT {source} {sink} {wire.group(4)}")
-                    wires += 1
+                    sinks.append(sink)
             kept.append("\n".join(lines))
-        elif plain(name) in names:
+        elif plain(name) in names and plain(name) not in loads:
             kept.append(block.replace(instance.group(0), f"(INSTANCE {names[plain(name)]})"))
             cells += 1
     body = "\n (CELL".join([header, *kept]) + "\n)\n"
     body = re.sub(r'\(DESIGN "[^"]*"\)', '(DESIGN "clock_path")', body, count=1)
-    return re.sub(r'\(CELLTYPE "[^"]*"\)(\s*\(INSTANCE\))', r'(CELLTYPE "clock_path")\1', body, count=1), cells, wires
+    return re.sub(r'\(CELLTYPE "[^"]*"\)(\s*\(INSTANCE\))', r'(CELLTYPE "clock_path")\1', body, count=1), cells, sinks
 
 
 def main():
@@ -79,12 +79,26 @@ def main():
             fail(f"missing {source}")
 
     # SDF OF THE PATH
-    names = dict(line.split() for line in (args.path / "clock_path.map").read_text().splitlines() if line.strip())
-    text, cells, wires = filter_sdf((args.path / "final.sdf").read_text(), names, {"clk_pll", "clk_ref", "scan_clk"})
-    if cells != len(names):
-        fail(f"the SDF has delays for {cells} of the {len(names)} path cells")
+    # A stand-in for a macro leaf takes only its wire delay.
+    names = {}
+    loads = set()
+    for line in (args.path / "clock_path.map").read_text().splitlines():
+        fields = line.split()
+        if len(fields) < 2:
+            continue
+        names[fields[0]] = fields[1]
+        if fields[2:] == ["load"]:
+            loads.add(fields[0])
+    text, cells, sinks = filter_sdf((args.path / "final.sdf").read_text(), names, {"clk_pll", "clk_ref", "scan_clk"},
+                                    loads)
+    if cells != len(names) - len(loads):
+        fail(f"the SDF has delays for {cells} of the {len(names) - len(loads)} path cells")
+    wires = len(sinks)
     if wires < len(names):
         fail(f"only {wires} wires of the path are annotated")
+    leaf = re.search(r"^`define LEAF_PROBE (\S+)\.(\w+)$", (args.path / "clock_path.vh").read_text(), re.M)
+    if not leaf or f"{leaf.group(1)}/{leaf.group(2)}" not in sinks:
+        fail("the wire into the leaf clock pin is not annotated")
     sdf = args.path / "clock_path.sdf"
     sdf.write_text(text)
 
