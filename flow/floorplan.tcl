@@ -132,14 +132,34 @@ foreach {outer_low outer_high} [list $core_bottom [expr {$south_bottom - $sram_k
         remove_rows $rows_left $rows_right $outer_low $outer_high
     }
 }
+# Beyond that depth a column channel keeps only a repeater strip along each
+# SRAM edge, so that the repeaters of the data pins far from the central
+# region sit beside their pins. Global placement does not see these rows
+# (flow/global_place.tcl hides them), so only repair puts cells there.
+set strip_rows {}
 for {set column 0} {$column < 3} {incr column} {
     set left [expr {$sram_right($column) + $sram_keepout}]
     set right [expr {$sram_left([expr {$column + 1}]) - $sram_keepout}]
-    remove_rows $left $right [expr {$south_bottom - $sram_keepout}] [expr {$south_top - $channel_row_depth}]
+    set inner_left [expr {$left + $repeater_strip}]
+    set inner_right [expr {$right - $repeater_strip}]
+    set far [list [list [expr {$south_bottom - $sram_keepout}] [expr {$south_top - $channel_row_depth}]]]
+    remove_rows $inner_left $inner_right {*}[lindex $far 0]
     if {$column == 1} {
-        remove_rows $left $right [expr {$north_bottom + $channel_row_depth}] [expr {$north_top - $switch_rows}]
+        remove_rows $inner_left $inner_right [expr {$north_bottom + $channel_row_depth}] [expr {$north_top - $switch_rows}]
+        lappend far [list [expr {$north_bottom + $channel_row_depth}] [expr {$north_top - $switch_rows}]]
     } else {
-        remove_rows $left $right [expr {$north_bottom + $channel_row_depth}] [expr {$north_top + $sram_keepout}]
+        remove_rows $inner_left $inner_right [expr {$north_bottom + $channel_row_depth}] [expr {$north_top + $sram_keepout}]
+        lappend far [list [expr {$north_bottom + $channel_row_depth}] [expr {$north_top + $sram_keepout}]]
+    }
+    foreach span $far {
+        lassign $span bottom top
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] >= round($bottom * $dbu) - 1 && [$box yMax] <= round($top * $dbu) + 1
+                    && [$box xMin] >= round($left * $dbu) - 1 && [$box xMax] <= round($right * $dbu) + 1} {
+                lappend strip_rows [list [$row getName] [$box xMin] [$box yMin] [$row getOrient] [$row getSiteCount]]
+            }
+        }
     }
 
     # A spine down the middle of each channel carries the wires between the
@@ -151,6 +171,10 @@ for {set column 0} {$column < 3} {incr column} {
     remove_rows $spine_left $spine_right [expr {$south_bottom - $sram_keepout}] $south_top
     remove_rows $spine_left $spine_right $north_bottom $spine_top
 }
+
+# The strips' rows are kept in the database for the stages that hide them.
+odb::dbStringProperty_create $block repeater_strip_rows $strip_rows
+utl::info FLW 14 "[llength $strip_rows] repeater strip rows in the column channels"
 
 # CHANNEL MOUTHS
 # Logic packed at the ends of a column channel overflows global routing there.

@@ -70,7 +70,30 @@ foreach {row_index names} $placement {
 # Timing-driven at both corners, on the layers that signals may use.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The repeater strips' rows are taken away while the placer spreads the
+# logic, and given back for legalization and repair.
+set strip_property [odb::dbStringProperty_find $block repeater_strip_rows]
+if {$strip_property eq "NULL"} {
+    utl::error FLW 15 "2_floorplan.odb lists no repeater strip rows"
+}
+set strip_rows [$strip_property getValue]
+set site [[lindex [$block getRows] 0] getSite]
+set hidden 0
+foreach row [$block getRows] {
+    if {[lsearch -exact -index 0 $strip_rows [$row getName]] >= 0} {
+        odb::dbRow_destroy $row
+        incr hidden
+    }
+}
+if {$hidden != [llength $strip_rows]} {
+    utl::error FLW 16 "found $hidden of [llength $strip_rows] repeater strip rows"
+}
 global_placement -timing_driven -density $place_density
+foreach strip_row $strip_rows {
+    lassign $strip_row name x y orient count
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count [$site getWidth]
+}
 
 # Legal from here on, so that the floorplan check judges real positions.
 # Buffers that the timing-driven placer adds over an SRAM or in a

@@ -13,6 +13,7 @@ set column_channel 80.2            ;# SRAM edge to SRAM edge
 set outer_channel_min 10.0         ;# core edge to the outer SRAM edge, routing only
 set channel_row_depth 100.0        ;# column channel rows kept next to the central region
 set channel_spine 20.0             ;# routing-only strip down the middle of each column channel
+set repeater_strip 10.0            ;# rows kept along each SRAM edge beyond that depth, for repeaters
 set switch_rows 40.0               ;# centre channel rows kept under the north edge
 set band_height 50.0
 set short_channel 14.0             ;# narrower rows get no taps, so they are blocked
