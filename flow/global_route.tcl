@@ -10,11 +10,11 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # LAYER ADJUSTMENTS
-# Capacity held back from the router on each layer. With 0.45, 0.35, 0.15
-# and 0.15 the first route overflowed by 53,000, because the rotated SRAMs'
-# met3 and met4 straps cross both routing directions, so all wires share
-# the channels, the band and the strips.
-foreach {layer adjustment} {met1 0.3 met2 0.2 met3 0.1 met4 0.1} {
+# Capacity held back from the router on each layer. With 0.3 on met1 the
+# route planned 937 mm of met1 through the cell rows, and the detailed router
+# left 29,000 met1 shorts after two passes (runs/r15), so met1 carries local
+# wiring only.
+foreach {layer adjustment} {met1 0.5 met2 0.35 met3 0.2 met4 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
