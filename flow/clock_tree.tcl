@@ -298,8 +298,10 @@ foreach tap [lsort [array names tap_points]] {
 # A tap drives at most three branch buffers within 250 um. It stands at its
 # region's x, about a third of the way from the band to its branches,
 # because the channels and strips reach 600 um from the band and a tap on
-# the band gave its branches a 0.18 ns slew at tt.
-set tap_buffer sky130_fd_sc_hd__clkbuf_16
+# the band gave its branches a 0.18 ns slew at tt. A buf_16 switches 0.05 ns
+# sooner than a clkbuf_16 at ss, and the split far tap groups can carry its
+# larger input.
+set tap_buffer sky130_fd_sc_hd__buf_16
 set tap_branches 3
 set tap_span 250.0
 set tap_lift 0.35
@@ -311,7 +313,7 @@ foreach tap [lsort [array names tap_loads]] {
     set index 0
     foreach group [cluster $points $tap_branches $tap_span] {
         set location [list $x [expr {$y + $tap_lift * ([lindex [centroid $group] 1] - $y)}]]
-        lappend tap_inputs($x) [clock_driver $tap_buffer clk_tap_${tap}_$index $location [lmap point $group {lindex $point 2}]]
+        lappend tap_inputs($x,[lindex [split $tap _] end]) [clock_driver $tap_buffer clk_tap_${tap}_$index $location [lmap point $group {lindex $point 2}]]
         incr index
     }
     if {[lsearch -real -exact $tap_columns $x] < 0} {
@@ -348,10 +350,16 @@ foreach columns [list $west_columns $east_columns] {
 # far tap groups of its side, and each tap group has a clkinv_16 as well.
 # The root is a clkinv_8, because the switch's NAND3 cannot drive a larger
 # cell, and it makes the fourth inversion.
+# A far tap group drives the taps of two columns and was the slowest net of
+# the tree, so it gets one inverter for the taps north of the band and one
+# for those south of it. The far band net then carries two inverter inputs,
+# and a far group stands at most 520 um from the trunk to keep that net
+# under 0.15 ns at tt.
 set repeater sky130_fd_sc_hd__clkinv_16
-set band_reach 700.0
+set band_reach 520.0
 set near_reach 450.0
 set band_lift 60.0
+set half_offset 10.0
 set tree_nets {}
 set group_index 0
 foreach group $tap_groups {
@@ -359,11 +367,28 @@ foreach group $tap_groups {
     set side [expr {$x < $switch_x ? "west" : "east"}]
     set reach [expr {abs($x - $switch_x) > $near_reach ? "far" : "near"}]
     set x [expr {max($switch_x - $band_reach, min($switch_x + $band_reach, $x))}]
-    set loads {}
-    foreach column $group {
-        lappend loads {*}$tap_inputs($column)
+    if {$reach eq "far"} {
+        set halves {north south}
+    } else {
+        set halves {both}
     }
-    lappend band_loads($side,$reach) [clock_driver $repeater clk_tap_group_$group_index [list $x $band_y] $loads]
+    foreach half $halves {
+        set loads {}
+        foreach column $group {
+            foreach band_side {north south} {
+                if {$half in [list both $band_side] && [info exists tap_inputs($column,$band_side)]} {
+                    lappend loads {*}$tap_inputs($column,$band_side)
+                }
+            }
+        }
+        set name clk_tap_group_$group_index
+        set y $band_y
+        if {$half ne "both"} {
+            append name _$half
+            set y [expr {$half eq "north" ? $band_y + $half_offset : $band_y - $half_offset}]
+        }
+        lappend band_loads($side,$reach) [clock_driver $repeater $name [list $x $y] $loads]
+    }
     utl::info FLW 84 [format "tap group %d at x %.0f um, %s %s, columns %s" $group_index $x $side $reach $group]
     incr group_index
 }
@@ -390,6 +415,151 @@ create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 
 foreach net $tree_nets {
     assign_ndr -ndr clock_trunk -net $net
 }
+
+global_connect
+
+# ENABLE NETS
+# A gate's enable now reaches up to 31 copies across its lane, and the
+# single nand4_1 behind it gave a 7.3 ns slew with six. repair_design
+# buffers those nets and leaves the clock nets alone.
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+set tree_cells {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL"} {
+        lappend tree_cells [list [$driver getInst] {*}[[$driver getInst] getLocation]]
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {800 800}
+check_placement
+set displacement 0.0
+foreach cell $tree_cells {
+    lassign $cell inst x y
+    lassign [$inst getLocation] new_x new_y
+    set displacement [expr {max($displacement, [microns [expr {abs($new_x - $x) + abs($new_y - $y)}]])}]
+}
+utl::info FLW 88 [format "tree cells moved by legalization at most %.1f um" $displacement]
+
+# BALANCE
+# The tree is timed at ss with placement estimates. A distribution group
+# whose earliest sink comes more than early_margin before the mean arrival
+# gets a slower buffer from the list, as long as its latest sink stays at
+# the mean and its loads' edges within 0.2 ns at ss (0.14 ns at tt). The
+# early sinks are few registers near the switch and in the channels, and a
+# master swap keeps them at their depth.
+set early_margin 0.22
+set slower_buffers {buf_12 buf_8 buf_6 buf_4 clkbuf_4 buf_2 clkdlybuf4s18_2 clkdlybuf4s25_2}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_arrival {pin} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {\mclk_core \^} [$path tag]]} continue
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
+
+proc group_sinks {inst} {
+    set pins {}
+    foreach leaf [input_pins [output_net $inst]] {
+        foreach iterm [input_pins [output_net [$leaf getInst]]] {
+            lappend pins [sta_pin $iterm]
+        }
+    }
+    return $pins
+}
+
+# Arrivals are searched only on request, so every query after a swap starts one.
+proc group_range {inst} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [group_sinks $inst] {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        utl::warn FLW 91 "no clk_core arrival below [$inst getName] ([[$inst getMaster] getName], [llength [group_sinks $inst]] sinks)"
+        return {1e9 1e9}
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [input_pins [output_net $inst]] {
+        set pin [sta_pin $iterm]
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    return $worst
+}
+
+set distribution_insts [lmap inst [$block getInsts] {
+    expr {[string match clk_distribution_* [$inst getName]] ? $inst : [continue]}
+}]
+sta::worst_slack_cmd max
+set total 0.0
+set count 0
+foreach inst $distribution_insts {
+    foreach pin [group_sinks $inst] {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} {
+            utl::error FLW 90 "[get_full_name $pin] has no clk_core arrival"
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+}
+set mean [expr {$total / $count}]
+
+set slowed_count 0
+foreach inst $distribution_insts {
+    lassign [group_range $inst] early late
+    if {$early > $mean - $early_margin} continue
+    set original [[$inst getMaster] getName]
+    set chosen $original
+    foreach cell $slower_buffers {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+        lassign [group_range $inst] early late
+        if {$late > $mean || [worst_load_slew $inst] > 0.2} break
+        set chosen sky130_fd_sc_hd__$cell
+        if {$early > $mean - $early_margin} break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $chosen]
+    if {$chosen ne $original} {
+        incr slowed_count
+    }
+}
+utl::info FLW 89 [format "clk_core mean arrival %.3f ns at ss, %d distribution groups slowed" $mean $slowed_count]
+detailed_placement -max_displacement {800 800}
+check_placement
 
 # TREE CHECK
 # Every clk_core sink must hang exactly eight stages below the switch (root,
@@ -427,27 +597,6 @@ if {[dict size $sink_depths] != 1 || [dict keys $sink_depths] != $tree_depth} {
     utl::error FLW 87 "clk_core sinks by stages below the switch: $sink_depths, where every sink needs $tree_depth stages and an even number of inverters"
 }
 utl::info FLW 87 "[dict get $sink_depths $tree_depth] clk_core sinks, each $tree_depth stages below the switch, [llength $tree_cells] tree cells"
-
-global_connect
-
-# ENABLE NETS
-# A gate's enable now reaches up to 31 copies across its lane, and the
-# single nand4_1 behind it gave a 7.3 ns slew with six. repair_design
-# buffers those nets and leaves the clock nets alone.
-estimate_parasitics -placement
-repair_design
-
-# LEGALIZATION
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement {800 800}
-check_placement
-set displacement 0.0
-foreach cell $tree_cells {
-    lassign $cell inst x y
-    lassign [$inst getLocation] new_x new_y
-    set displacement [expr {max($displacement, [microns [expr {abs($new_x - $x) + abs($new_y - $y)}]])}]
-}
-utl::info FLW 88 [format "tree cells moved by legalization at most %.1f um" $displacement]
 
 # TIMING WITH THE TREE
 # Port budgets count from the built tree's mean arrival, so the SDC is read again.
