@@ -85,6 +85,11 @@ $(eval $(call stage,7_scan.odb,clock_tree,8_cts.odb,flow/tree_util.tcl))
 $(eval $(call stage,8_cts.odb,repair_tree,9_repair.odb,flow/tree_util.tcl))
 $(eval $(call stage,9_repair.odb,global_route,10_groute.odb))
 $(eval $(call stage,10_groute.odb,detail_route,11_route.odb))
+
+# The detailed router alone runs on all cores but one, a count that is
+# pinned like the others.
+ROUTE_THREADS = 14
+$(BUILD)/11_route.odb: private export FLOW_THREADS = $(ROUTE_THREADS)
 $(eval $(call stage,11_route.odb,fill,12_fill.odb))
 $(eval $(call stage,12_fill.odb,eco,13_eco.odb))
 $(eval $(call stage,13_eco.odb,final,6_final.odb))
