@@ -169,15 +169,20 @@ Central region, SRAM row to SRAM row     306.8 um
 Column channels, SRAM to SRAM            80.2 um
 Placeable area as cut                    821,927 um2
 Utilization at the first synthesis       44.6%
+Repeater strips, for repair only         43,985 um2
 =======================================  ===============================
 
 The SRAM rows sit 10 um inside the core edges, with their top edges 0.8 um
 above a multiple of 6.9 um, so the outer channels are the keep-out alone and
-carry only wires. The column channels keep rows only within 100 um of the
-central region and beside the SRAMs, with a routing-only spine of 20 um down
-the middle of each. The centre channel keeps its rows up to the north edge
-for the clock switch. These routing-only areas are not placeable, so they
-count as blocked channels in the utilization. The central band is 50 um high.
+carry only wires. The column channels keep their full rows only within 100
+um of the central region, with a routing-only spine of 20 um down the middle
+of each. Further out, each channel keeps a 10 um repeater strip beside each
+SRAM, so that the repeaters of the data pins far from the central region sit
+next to their pins. Global placement does not see the strips, and only repair
+puts cells there. The centre channel keeps its rows up to the north edge for
+the clock switch. The routing-only areas are not placeable, so they count as
+blocked channels in the utilization. The strips add 43,985 um2 of rows, so
+the placeable area after global placement is 865,912 um2. The central band is 50 um high.
 The west strip (40 um) holds the input registers and the east strip (90 um)
 the alignment and output registers.
 
@@ -253,11 +258,15 @@ The built tree also holds every clock pin to 150 ps of slew at the typical
 corner, as sign-off requires, so no tree net carries more than its driver
 can switch in that time. Every sink hangs eight stages below the switch,
 behind an even number of inverters: a clkinv_8 root, a clkinv_16 trunk to
-each side and two band inverters, clkinv_16 tap groups, clkbuf_16 taps,
-buf_16 branch and distribution buffers, and at the leaves a copy of the
-functional clock gate (sdlclkp_4) for about eight registers within 60 um.
-Ungated clusters get a clkbuf_8 and each SRAM clock pin a clkdlybuf4s18_2,
-whose delays match a loaded gate within 0.04 ns at ss and ff.
+each side and two band inverters, clkinv_16 tap groups (the two far groups
+split into a north and a south half), buf_16 taps, buf_16 branch and
+distribution buffers, and at the leaves a copy of the functional clock gate
+(sdlclkp_4) for about eight registers within 60 um. Ungated clusters get a
+clkbuf_8 and each SRAM clock pin a clkdlybuf4s18_2, whose delays match a
+loaded gate within 0.04 ns at ss and ff. Once the tree is legal, a
+distribution buffer whose earliest sink comes more than 0.22 ns before the
+mean arrival at ss gets a slower master, which keeps the skew near 0.35 ns
+at placement estimates.
 
 IR drop
 -------

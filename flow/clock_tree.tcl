@@ -531,7 +531,7 @@ foreach inst $distribution_insts {
     foreach pin [group_sinks $inst] {
         set arrival [clock_arrival $pin]
         if {$arrival eq ""} {
-            utl::error FLW 90 "[get_full_name $pin] has no clk_core arrival"
+            utl::error FLW 92 "[get_full_name $pin] has no clk_core arrival"
         }
         set total [expr {$total + $arrival}]
         incr count
