@@ -170,3 +170,27 @@ the first synthesis.
      - 337
      - 9,302 (deck)
      - 419,602
+   * - `r17 <r17_clock_insertion.rst>`_ balanced tree
+     - repair after the tree
+     - -0.464
+     - -1.585
+     - +0.076 (ff)
+     - not run
+     - not run
+     - not measured
+   * - `r18 <r18_repeater_strips.rst>`_ repeater strips, met1 held back
+     - global route
+     - -0.18
+     - -0.50
+     - +0.05
+     - 14,742
+     - not run
+     - not measured
+   * - `r18 <r18_repeater_strips.rst>`_ whole sign-off
+     - sign-off on the first route round
+     - -0.744 (extracted)
+     - -47.86
+     - +0.064 (ff)
+     - 14,742
+     - 8,936 (deck)
+     - 417,633

@@ -9,48 +9,52 @@ event that completed it. It is one flat sky130hd block with eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` memories, built from SystemVerilog to GDS here, for 83.3 MHz at ss (1.60 V,
 100 C).
 
-![Routed block, frozen outline, two router passes](runs/layout_routed.png)
+![Routed block, frozen outline, first route round (r18)](runs/layout_routed.png)
 
 ## Status
 
 The block is **not signed off**. The full RTL is placed, clocked, routed and
 streamed to GDS on the frozen outline, and the whole sign-off run on that
-layout (r16) gives SIGNOFF FAIL: 23 checks pass, and routing, antenna, drc,
-lvs, slack and electrical fail. The route is two passes of the detailed
-router, stopped for time with 20,340 violations, so the drc, lvs and routing
-counts are those of an unfinished route. Every figure names its run
-(runs/README.rst); paths that touch an SRAM rest on its typical-only view and
-are estimates.
+layout (r18) gives SIGNOFF OPEN: 23 checks pass, and routing, antenna, drc,
+lvs, slack and electrical fail, each listed in `signoff/pending`. The route
+is the first saved round (five passes) of the detailed router, stopped for
+time with 15,813 violations, so the drc, lvs, antenna and routing counts are
+those of an unfinished route, and the ECO stage, which repairs a clean route
+only, did not run. Every figure names its run (runs/README.rst); paths that
+touch an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 events per cycle | 8.000 | r16 |
-| Latency | exactly 10 cycles | 10 to 10 | r16 |
-| Bench on RTL and both netlists | every run passes | 17 of 17, gatesim 24 of 24 | r16 |
-| Coverage | 90% of lines and branches | 100% and 100% | r16 |
-| Mutants | 85% overall, 70% in control | 90% and 90% | r16 |
-| Equivalence, crossings, constraints | pass | pass | r16 |
-| Utilization of the placeable area | 45% at the first synthesis | 44.6% first, 51.1% final of 821,927 um2 | r13, r16 |
-| Global route overflow | 0 | 337 | r15 |
-| Setup, high mode, ss | WNS >= 0 | -2.063 ns, 418 endpoints (lane 4 and 5 SRAM data pins) | r16 |
-| Setup, low and shift modes, ss | WNS >= 0 | +4.050 and +4.217 ns | r16 |
-| Hold, every mode and corner | >= 0 | +0.064 ns worst (ff) | r16 |
-| Clock-pin slew at tt | <= 150 ps | 140 ps, clocks check passes | r16 |
-| clk_core insertion delay (own script) | <= 3.5 ns | 3.590 ns at ss, 1.349 ns at ff | r16 |
-| Skew (own script) | <= 0.6 ns | 0.737 ns at ss, 0.275 ns at ff | r16 |
-| Router violations | 0 | 20,340 after two passes | r15 |
-| DRC (deck) | 0 | 9,302 | r16 |
-| LVS | clean | 1,547 shorts, 53 wires at SRAM edges | r16 |
-| Antennas | 0 | 1,018 nets | r16 |
-| Static IR drop | <= 3% per rail | 0.61% (10.9 mV) | r16 |
-| Scan chains | 16, every chain shifts | 16 chains, 6,088 flops, pass | r16 |
-| Four-state reset | no unknown control output | pass | r16 |
-| Source switch, clk_core phases | >= 6.0 ns | 6.000 ns zero-delay; 5.995 ns annotated at ss (report only), ff not measured | r16 |
+| Throughput | 8 events per cycle | 8.000 | r18 |
+| Latency | exactly 10 cycles | 10 to 10 | r18 |
+| Bench on RTL and both netlists | every run passes | 17 of 17, gatesim 24 of 24 | r18 |
+| Coverage | 90% of lines and branches | 100% and 100% | r18 |
+| Mutants | 85% overall, 70% in control | 90% and 90% | r18 |
+| Equivalence, crossings, constraints | pass | pass | r18 |
+| Utilization of the placeable area | 45% at the first synthesis | 44.6% first of 821,927 um2; 48.2% final of 865,912 um2 with the repeater strips | r13, r18 |
+| Global route overflow | 0 | 14,742 with met1 held back | r18 |
+| Setup, high mode, ss | WNS >= 0 | -0.744 ns, 179 endpoints (lane 7 window registers) | r18 |
+| Setup, low and shift modes, ss | WNS >= 0 | +4.222 and +4.222 ns | r18 |
+| Hold, every mode and corner | >= 0 | +0.064 ns worst (ff) | r18 |
+| Clock-pin slew at tt | <= 150 ps | 144 ps, clocks check passes | r18 |
+| clk_core insertion delay (own script) | <= 3.5 ns | 3.513 ns at ss (low mode), 1.310 ns at ff | r18 |
+| Skew (own script) | <= 0.6 ns | 0.718 ns at ss, 0.264 ns at ff | r18 |
+| Router violations | 0 | 15,813 after five passes (13,932 in sign-off's count) | r18 |
+| DRC (deck) | 0 | 8,936 | r18 |
+| LVS | clean | 253 shorts, 9,895 wires over SRAM edges | r18 |
+| Antennas | 0 | 822 nets | r18 |
+| Static IR drop | <= 3% per rail | 0.585% (10.53 mV) | r18 |
+| Scan chains | 16, every chain shifts | 16 chains, 6,088 flops, pass | r18 |
+| Four-state reset | no unknown control output | pass | r18 |
+| Source switch, clk_core phases | >= 6.0 ns | 6.000 ns zero-delay; annotated 5.996 ns at ss and 5.999 ns at ff (report only) | r18 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. None
-is held against the `signoff` command itself. The next step is rows for
-repeaters along each SRAM's data edge, which the setup and electrical misses
-call for, and then a route run to the end.
+is held against the `signoff` command itself. With met1 held back, global
+routing shows that the central region cannot carry the west-east wiring on
+met1 to met4; the route, its wires over the SRAM edges and the remaining
+slack and slew misses follow from that (runs/r18). The detailed route stage
+saves each round and resumes from the last one when its inputs are
+unchanged.
 
 The planned size in the requirements is about 37,000 placed cells, and the
 specification's locked limit reads `cells = 74000`; the synthesized netlist
