@@ -21,6 +21,16 @@ if {$resume_digest eq $digest} {
     if {![grt::have_routes]} {
         utl::error FLW 60 "10_groute.odb holds no global routes"
     }
+    # ANTENNAS ON THE GLOBAL ROUTE
+    # Diodes placed now are routed with everything else, where each repair
+    # after the detailed route costs another routing call. The global route
+    # listed 910 nets over the ratio on the unrotated rows.
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    repair_antennas -iterations 5 -ratio_margin 30
+    global_connect
+    check_placement
+    check_antennas -report_file $build/reports/11_antennas_groute.rpt
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -1,0 +1,75 @@
+Unrotated SRAM rows: detailed route
+===================================
+
+Floorplan C of r20, routed in detail from its second global route (flow
+commit of this record's first version; ``10_groute.odb`` as in r20's second
+run, with the second repair).
+
+The global route's last 65
+--------------------------
+
+r20 left C's first route at 65 gcell edges over by one (met1 1, met2 18,
+met3 27, met4 19). The route's congestion report
+(``reports/10_congestion.rpt``) lists the planar picture; its vertical
+entries lie in two rows of gcells:
+
+- 47 in the row at y 427.8 to 434.7 um, on the pin edge of the south SRAM
+  row (its top edge at 428.6 um, the pins 1.06 um deep on met4);
+- 14 in the row at y 1269.6 to 1276.5 um, on the far edge of the north row
+  (its top edge at 1274.6 um, the read data pins).
+
+Each of these entries has a capacity of 0, 1 or 2 and a usage one higher,
+and the nets in them are either the pin's own net (``mem_read_data``,
+``write_data``) or a multi-pin net, such as an address or mask net with 4
+to 11 pins, whose tree branches along the pin row. The global router counts
+every gcell row that an SRAM's obstruction reaches into as blocked on the
+vertical layers, and gives back one track for each pin on the SRAM's north
+or east edge, so the edge above a north-facing pin row carries exactly as
+many wires as it has pins. Both SRAM rows' north edges are in that case,
+whatever their offset from the gcell grid: the obstruction of the SRAM's
+abstract starts 0.62 um inside its edge and the pins reach 1.06 um in, so no
+placement of the row puts the pins in a gcell that the obstruction misses.
+The south-facing pin edge of the north row (y 877.1 um), which the router's
+rule does not touch, has no entry. On the layout the space above these
+edges is free routing: the keep-out holds no cells, and the SRAM's met4
+pins are 6 um apart.
+
+The remaining planar entries of the report (capacity 11 to 15, usage one
+higher, in the lanes) are the two-dimensional picture before layer
+assignment; the first route's table counts none of them as more than one
+track short after assignment.
+
+By the readiness rule this route is not ready, and the rule was not met:
+the detailed route was started on it, since the cause of what is left is
+the global router's count at the north-facing pin edges rather than a
+shortage of tracks, and a change of floorplan cannot remove it. The setup
+miss (-0.26 ns at one endpoint) is left to the ECO on the routed layout.
+
+Antennas on the global route
+----------------------------
+
+``flow/detail_route.tcl`` now repairs antennas on the global route before
+the detailed router starts (``repair_antennas -iterations 5 -ratio_margin
+30``), so that the diodes are routed with everything else. The repair found
+1,273 nets over the ratio less its margin and used jumpers and diodes in
+turn: 240 jumpers on 228 nets and 4,919 diodes in five
+iterations; one net was still over the ratio after the last iteration.
+
+Detailed route
+--------------
+
+14 threads, rounds of five passes (iterations 0 to 4), each round saved.
+
+=====  ======  ==========  =====================================
+Round  Pass    Violations  Time
+=====  ======  ==========  =====================================
+1      0       53,774      about 15 min
+1      1       39,661      15 min 48 s
+1      2       37,175
+1      3       14,794
+1      4       5,534       round: 87 min
+=====  ======  ==========  =====================================
+
+After round 1 all 5,534 lie in the central region: met1 shorts 2,877, met1
+spacing 1,824, met2 shorts 442, met2 spacing 372, and 19 others; none at an
+SRAM edge, in a gap or in an outer channel.
