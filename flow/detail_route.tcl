@@ -1,11 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 source $root/flow/settings.tcl
 
-# A run that was stopped resumes from its last round, if that round was
-# routed from the same inputs.
-set digest_file [open $build/stamps/detail_route]
-set digest [string trim [read $digest_file]]
-close $digest_file
+# A route saved by an earlier call on the same global route is a starting
+# point: the router reads its wires and reworks where violations remain.
+# The key is the content of the global route's database.
+set digest [lindex [exec sha256sum $build/10_groute.odb] 0]
 set resume_digest ""
 if {[file exists $build/11_route_round.odb] && [file exists $build/11_route_round.digest]} {
     set resume_file [open $build/11_route_round.digest]
@@ -14,9 +13,9 @@ if {[file exists $build/11_route_round.odb] && [file exists $build/11_route_roun
 }
 if {$resume_digest eq $digest} {
     read_design 11_route_round
-    utl::info FLW 64 "resuming from the last saved round"
+    utl::info FLW 64 "continuing from the route saved on the same global route"
 } else {
-    file delete -force $build/11_route_round.odb $build/11_route_round.digest $build/reports/11_route_round_drc.rpt
+    file delete -force $build/11_route_round.odb $build/11_route_round.digest
     read_design 10_groute
     if {![grt::have_routes]} {
         utl::error FLW 60 "10_groute.odb holds no global routes"
@@ -36,16 +35,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
 # Signals stay on met1 to met4, since met5 carries the supply straps. The
-# router works in rounds of a few passes, and the layout is saved after each,
-# so a stopped run keeps its last round. A round starts from the wires of the
-# one before and reworks only where violations remain: a call on a routed
-# database starts from its wires, and its first pass reported 15,934
-# violations where the last pass before had left 15,813 (runs/r19). Each
-# round's violation report is kept beside its database.
+# router runs in one call through its whole pass schedule. A call on a
+# routed database starts from its wires but starts its schedule again, and
+# its first passes rip up widely: in rounds of five passes the second round
+# went from 5,534 violations to 11,068 at its first pass and ended at 7,658
+# (runs/r21). The violation report is written after every pass, so a run
+# that is stopped keeps the last one.
 file mkdir $build/reports
-set route_args [list -output_drc $build/reports/11_route_drc.rpt -verbose 1]
-set passes_per_round 4
-set max_rounds 16
+set route_args [list -output_drc $build/reports/11_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 proc count_violations {} {
     global build
     set route_report [open $build/reports/11_route_drc.rpt]
@@ -57,18 +54,14 @@ proc count_violations {} {
     }
     return $count
 }
-for {set round 1} {$round <= $max_rounds} {incr round} {
-    file delete -force $build/reports/11_route_drc.rpt
-    detailed_route {*}$route_args -droute_end_iter $passes_per_round
-    set router_violations [count_violations]
-    utl::info FLW 62 "round $round: $router_violations router violations listed"
-    write_db $build/11_route_round.odb
-    file copy -force $build/reports/11_route_drc.rpt $build/reports/11_route_round_drc.rpt
-    set resume_file [open $build/11_route_round.digest w]
-    puts $resume_file $digest
-    close $resume_file
-    if {$router_violations == 0} break
-}
+file delete -force $build/reports/11_route_drc.rpt
+detailed_route {*}$route_args -droute_end_iter 64
+set router_violations [count_violations]
+utl::info FLW 62 "$router_violations router violations listed"
+write_db $build/11_route_round.odb
+set resume_file [open $build/11_route_round.digest w]
+puts $resume_file $digest
+close $resume_file
 
 # ANTENNAS
 # Each repair inserts diodes beside the gates that still break the ratio, and

@@ -45,8 +45,9 @@ proc net_pins {} {
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 set slew_violations [sta::max_slew_violation_count]
-utl::info FLW 70 [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew violations" \
-    [sta::time_sta_ui $worst_setup] [sta::time_sta_ui $worst_hold] $slew_violations]
+set cap_violations [sta::max_capacitance_violation_count]
+utl::info FLW 70 [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+    [sta::time_sta_ui $worst_setup] [sta::time_sta_ui $worst_hold] $slew_violations $cap_violations]
 
 # An ECO edits a clean route only. While the router still leaves
 # violations, the layout passes through unchanged.
@@ -59,7 +60,7 @@ if {$router_violations == 0 && [file size $build/reports/11_route_drc.rpt] > 0} 
 }
 utl::info FLW 72 "$router_violations router violations in the routed layout"
 
-if {$router_violations == 0 && ($worst_setup < 0 || $worst_hold < 0 || $slew_violations > 0)} {
+if {$router_violations == 0 && ($worst_setup < 0 || $worst_hold < 0 || $slew_violations > 0 || $cap_violations > 0)} {
     set before [net_pins]
 
     # REPAIR
@@ -74,7 +75,9 @@ if {$router_violations == 0 && ($worst_setup < 0 || $worst_hold < 0 || $slew_vio
     }
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -repair_tns 100
+    # The flow's extraction and sign-off's differ by some tens of
+    # picoseconds, so setup is repaired with a margin.
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.02 -repair_tns 100
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"} {

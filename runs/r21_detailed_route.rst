@@ -58,7 +58,8 @@ iterations; one net was still over the ratio after the last iteration.
 Detailed route
 --------------
 
-14 threads, rounds of five passes (iterations 0 to 4), each round saved.
+14 threads. The stage first ran in rounds of five passes (iterations 0 to
+4), each round saved and the next called on it.
 
 =====  ======  ==========  =====================================
 Round  Pass    Violations  Time
@@ -68,8 +69,54 @@ Round  Pass    Violations  Time
 1      2       37,175
 1      3       14,794
 1      4       5,534       round: 87 min
+2      0       11,068
+2      1       11,069
+2      2       11,065
+2      3       8,656
+2      4       7,658       round: 18 min
 =====  ======  ==========  =====================================
 
 After round 1 all 5,534 lie in the central region: met1 shorts 2,877, met1
 spacing 1,824, met2 shorts 442, met2 spacing 372, and 19 others; none at an
 SRAM edge, in a gap or in an outer channel.
+
+The second round started from the first round's wires, as r19 found, but
+its pass schedule started again, and its first passes, which rip up whole
+regions, doubled the count before it fell: the round ended at 7,658, worse
+than it began. Rounds cost progress, so the stage now routes in one call
+through the router's schedule (``-droute_end_iter 64``), with the violation
+report written after every pass (``-drc_report_iter_step 1``) so that a
+stopped call keeps its last report. The round 2 database was kept as the
+starting point; the stage now keys a saved route on the content of
+``10_groute.odb``, and the key of that database was written by hand, since it
+had been saved under the old script's key. A rebuild from committed files
+routes from the global route instead, through the same schedule.
+
+One call from the round 2 database (7,658 violations), 14 threads:
+
+=====  ==================  ==========
+Pass   Kind                Violations
+=====  ==================  ==========
+0-2    optimization        2,219
+3      optimization        1,665
+5      optimization        855
+7      optimization        378
+10     optimization        81
+11     guides tiles        35
+14     stubborn tiles      1
+16     stubborn tiles      0
+=====  ==================  ==========
+
+The route was clean after 17 passes (about 30 minutes). The stage then
+checked antennas on the routed layout: 92 nets over the ratio, which 280
+diodes and a second call of the router (8,643 violations at its first pass,
+0 after nine) brought to 10 nets, then 74 diodes and a third call (1,371 at
+its first pass, 0 after it) to 4 nets. The stage stops after two repairs, so
+four nets stay over the ratio in ``11_route.odb``
+(``reports/11_antennas.rpt``): ``event_time[94]``, ``net6229``,
+``net6230`` and ``net7503``. Each repair cost a call whose first passes rip
+up widely, 10 to 20 minutes for a few hundred diodes.
+
+Detailed route: 0 router violations, ``make build/flow/11_route.odb`` ended
+at 14:15 after 3 h 15 min on 14 threads from the global route (of which
+about 1 h 45 min went to the two rounds that the one call replaced).
