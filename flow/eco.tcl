@@ -101,6 +101,21 @@ if {$router_violations == 0 && ($worst_setup < 0 || $worst_hold < 0 || $slew_vio
         }
     }
     utl::info FLW 71 "$changed nets changed by the ECO and are routed again"
+    # The trunk and band nets carry the double-width rule. Left with their
+    # wires, three band nets came out of the ECO's route with pins not
+    # reached (DRT-0206), after the router's first passes had ripped up
+    # around them, so they are routed again whole from their guides.
+    set trunk_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr trunk_nets
+        }
+    }
+    utl::info FLW 73 "$trunk_nets nets with the trunk rule are routed again"
     global_route -end_incremental
     detailed_route -droute_end_iter 64 \
         -output_drc $build/reports/13_eco_drc.rpt -verbose 1
