@@ -93,8 +93,10 @@ First review
        pin, faces a central region 428.5 um high, and repeater strips in the
        outer channels serve the far-side pins. Chosen over the same rows
        without strips, which left 248 read data pins over their capacitance
-       limit (runs/r20).
-     - CI floorplan check; global route report (runs/r20)
+       limit (runs/r20). The block now routes to 0 router violations, and
+       the deck's DRC and LVS are clean on it (runs/r21).
+     - CI floorplan check; global route report (runs/r20); whole sign-off
+       run (runs/r21)
    * - F11
      - The OR and mux of the switch fell slower than they rose, leaving a
        5.5 ns low phase at ss.

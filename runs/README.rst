@@ -226,3 +226,11 @@ the first synthesis.
      - 65
      - not run
      - not measured
+   * - `r21 <r21_detailed_route.rst>`_ detailed route, first ECO round, whole sign-off run
+     - signed-off checks: routing, DRC, LVS clean
+     - -3.039 (extracted)
+     - 126 endpoints, -16.07
+     - +0.064 (ff)
+     - 65 (first route)
+     - 0 (router and deck)
+     - 422,584 (sign-off cell area)

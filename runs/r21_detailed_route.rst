@@ -120,3 +120,93 @@ up widely, 10 to 20 minutes for a few hundred diodes.
 Detailed route: 0 router violations, ``make build/flow/11_route.odb`` ended
 at 14:15 after 3 h 15 min on 14 threads from the global route (of which
 about 1 h 45 min went to the two rounds that the one call replaced).
+
+ECO, first round (``flow/eco.tcl``)
+-----------------------------------
+
+On ``12_fill.odb`` with the flow's OpenRCX parasitics (ss at maximum RC, ff
+at minimum): setup -0.480 ns at ss (329 endpoints, TNS -66.0 ns), hold
++0.108 ns, 326 slew misses, most of them on nets that the antenna diodes
+had loaded. Repair resized 44 cells and put 14 buffers on 29 nets
+(slew), then resized 63 cells for setup (WNS +0.061 ns with the 0.05 ns
+margin); no hold repair was needed. 359 nets changed and were routed
+again. The first attempt stopped with ``DRT-0206``: three band nets of the
+clock trunk (double-width rule) came out of the router's first passes
+with pins not reached. The stage now routes the six trunk-rule nets again
+whole from their guides; the second attempt was clean after ten passes
+(6,003 at the first, 21 minutes), with 12 nets over the antenna ratio.
+
+Whole sign-off run on that layout
+---------------------------------
+
+``signoff run signoff/alnilam_cf.toml -j 8 --record`` on the layout after the
+first ECO round (``runs/signoff.csv``, 1,760 s for the deck's DRC, the
+longest check)::
+
+    SIGNOFF FAIL alnilam_cf (not signed off): 23 passed; failed: routing, drc, lvs;
+    open: antenna, slack, electrical, rebuilt
+
+routing, drc and lvs failed only because their pending rows were still
+listed ("nothing fails under the pending row"): router violations 0, deck
+DRC 0 (density not checked, SRAMs black boxes), LVS clean. Figures:
+
+==========================================  ================================
+Figure                                      r21 (first ECO round)
+==========================================  ================================
+Setup, high mode, ss / tt / ff (ns)         -3.039 / +1.232 / +3.148
+Setup, low mode, ss / tt / ff (ns)          +3.721 / +4.793 / +5.211
+Setup, shift mode, ss / tt / ff (ns)        +3.832 / +4.793 / +5.211
+Hold, every mode, ss / tt / ff (ns)         +0.371 / +0.143 / +0.064
+Clock-pin slew at tt (ps)                   125.9 (limit 150)
+Clock skew, sign-off's figure (ns)          0.482
+Static IR drop                              10.68 mV, 0.59%
+Power (workload)                            116.4 mW
+Wire length                                 2.585 m (met1 0.907, met2
+                                            0.819, met3 0.668, met4 0.191)
+Placed cells                                52,527
+Antenna                                     12 nets
+==========================================  ================================
+
+The setup miss is one path::
+
+    tdc_cluster[29] (in) ... wire10207/X buf_16 (10.50 ns)
+    wire10264/X clkbuf_1   327.5 fF  slew 5.98 ns  delay 4.51 ns  15.01 ns
+    ... g_lane[3].u_lane.u_state.u_sram.u_macro/addr1[5]         17.41 ns
+    slack -3.039 ns
+
+``wire10264`` and ``wire10263`` are repeaters that the first ECO round
+inserted: the round's timing reads the routed layout's SPEF, which holds no
+parasitics for a net that the round creates, so repair sized them by wire
+load models (``EST-0027``) and legalized them in the south repeater strip,
+1,500 um from their loads. They also give the worst slew (5.98 ns) and both
+capacitance misses (327 and 287 fF).
+
+The project's own checks on that layout (``make own-checks``): clock
+insertion at ss 2.929 / 3.196 / 3.435 ns (minimum, mean, maximum; limit 3.5)
+and skew 0.506 ns (limit 0.6) in the high mode, 0.161 ns at ff; low and
+shift within both. Utilization 45.8% of 921,875 um2. Scan shift passes on
+16 chains (6,088 flops), the four-state reset passes, and the source switch
+passes without delays (13,391 phases, none under 6.000 ns). With delays at
+ss the clk_core phases are 5.979 ns high and 5.461 ns low (report only).
+
+ECO, second round (``flow/eco_sizing.tcl``)
+-------------------------------------------
+
+A new stage reads the first round's layout with its own extraction, so the
+repeaters that the first round added have parasitics, and raises each
+driver of a slew or capacitance miss to the strongest cell of its function
+with no new cell: seven drivers listed, five raised (``wire10264``
+clkbuf_1 and ``wire10263`` clkbuf_2 to clkbuf_16, ``wire10255`` and
+``wire10262`` buf_6 and ``place6202`` buf_4 to buf_16). Setup at ss went
+from -2.97 ns (the flow's extraction) to -0.209 ns, and repair_timing
+resized 17 cells to +0.035 ns with its 0.05 ns margin; no hold miss. 131
+nets were routed again (0 violations after seven passes); 11 nets were then
+over the antenna ratio, and one repair (66 diodes) and a route left 3. The whole sign-off run on
+this layout is recorded below when it has finished.
+
+Left as it is: ``flow/eco_sizing.tcl`` repeats the first round's session
+setup, its report procedure and its pin snapshot (the duplicates tool lists
+four runs of shared lines with ``flow/eco.tcl`` and the other stages).
+Moving them into a shared file changes ``flow/eco.tcl``, which makes the
+build redo the first ECO round and everything after it, so it waits for the
+next change to that stage.
