@@ -234,3 +234,11 @@ the first synthesis.
      - 65 (first route)
      - 0 (router and deck)
      - 422,584 (sign-off cell area)
+   * - `r22 <r21_detailed_route.rst>`_ second ECO round, whole sign-off run
+     - signed-off checks: routing, DRC, LVS, slack clean
+     - +0.011 (extracted)
+     - 0
+     - +0.063 (ff)
+     - 65 (first route)
+     - 0 (router and deck)
+     - 422,901 (sign-off cell area)

@@ -201,8 +201,7 @@ clkbuf_1 and ``wire10263`` clkbuf_2 to clkbuf_16, ``wire10255`` and
 from -2.97 ns (the flow's extraction) to -0.209 ns, and repair_timing
 resized 17 cells to +0.035 ns with its 0.05 ns margin; no hold miss. 131
 nets were routed again (0 violations after seven passes); 11 nets were then
-over the antenna ratio, and one repair (66 diodes) and a route left 3. The whole sign-off run on
-this layout is recorded below when it has finished.
+over the antenna ratio, and one repair (66 diodes) and a route left 3.
 
 Left as it is: ``flow/eco_sizing.tcl`` repeats the first round's session
 setup, its report procedure and its pin snapshot (the duplicates tool lists
@@ -210,3 +209,43 @@ four runs of shared lines with ``flow/eco.tcl`` and the other stages).
 Moving them into a shared file changes ``flow/eco.tcl``, which makes the
 build redo the first ECO round and everything after it, so it waits for the
 next change to that stage.
+
+Whole sign-off run after the second ECO round (r22)
+---------------------------------------------------
+
+``signoff run signoff/alnilam_cf.toml -j 8 --record`` on the final layout
+(``runs/signoff.csv``), with the views rebuilt from it and committed::
+
+    SIGNOFF FAIL alnilam_cf (not signed off): 26 passed; failed: slack, rebuilt;
+    open: antenna, electrical
+
+slack and rebuilt failed only because their pending rows were still listed;
+both rows are removed. Router violations 0, deck DRC 0, LVS clean.
+
+==========================================  ================================
+Figure                                      r22 (second ECO round)
+==========================================  ================================
+Setup, high mode, ss / tt / ff (ns)         +0.011 / +2.584 / +3.577
+Setup, low mode, ss / tt / ff (ns)          +3.832 / +4.793 / +5.212
+Setup, shift mode, ss / tt / ff (ns)        +3.832 / +4.793 / +5.212
+Hold, every mode, ss / tt / ff (ns)         +0.365 / +0.141 / +0.063
+Clock-pin slew at tt (ps)                   126.3 (limit 150)
+Clock skew, sign-off's figure (ns)          0.482
+Port skew (ns)                              0.253
+Static IR drop                              10.69 mV, 0.59%
+Power (workload)                            116.4 mW, 45.8 mW in the SRAMs
+Wire length                                 2.586 m
+Placed cells                                52,593
+Antenna                                     3 nets (met3)
+Slew over 1 ns at ss                        23 pins on 2 nets, worst 1.028 ns
+==========================================  ================================
+
+The two slew misses lie on nets that the flow's extraction read under the
+limit, so the round that raises drivers from that extraction did not list
+them. The next change to ``flow/eco_sizing.tcl`` reads slew against 90% of
+the limit and repeats the diode repair up to three times with a 20% margin.
+A trial of that change from the first round's layout listed 21 drivers in
+place of 7 and then stopped: ``findInst`` returned no instance for a name
+that the timing report escapes differently (``invalid command name
+"NULL"``). The trial was not finished, and the committed stage is the one
+that made r22.

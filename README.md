@@ -13,48 +13,49 @@ event that completed it. It is one flat sky130hd block with eight
 
 ## Status
 
-The block is **not signed off**. The floorplan stands the SRAM rows
-unrotated against the north and south core edges, with a central region of
-428.5 um for the logic (runs/r20), and it now routes: the detailed router
-ends at 0 violations, and the last whole sign-off run (r21, on the layout
-after the first ECO round) found the deck's DRC clean and LVS clean, with
-setup met in the low-rate and shift modes and hold met everywhere. It
-failed on one setup path in the high-rate mode at ss (-3.039 ns), from a
-repeater that the first ECO round sized without parasitics, with the
-matching slew and capacitance misses, on 12 nets over the antenna ratio,
-and on the committed views, which are still the r18 ones. A second ECO
-round (`flow/eco_sizing.tcl`) raises those drivers and reads +0.035 ns by
-the flow's extraction, with 3 antenna nets left; its whole sign-off run is
-not yet recorded. Each open item stands in `signoff/pending`. Every figure
-names its run (runs/README.rst); paths that touch an SRAM rest on its
-typical-only view and are estimates.
+The block is **not signed off**: the last whole sign-off run (r22, on the
+final layout after the second ECO round) passes 26 checks and leaves two
+open, each in `signoff/pending`: 3 nets over the antenna ratio, and 23 pins
+on two nets over the 1 ns slew limit at ss (worst 1.028 ns). Routing, the
+deck's DRC and LVS are clean, setup and hold are met in all three modes at
+ss, tt and ff (worst setup +0.011 ns, high mode at ss; worst hold +0.063 ns
+at ff), and the hand-off views are rebuilt from this layout. The floorplan
+stands the SRAM rows unrotated against the north and south core edges, with
+a central region of 428.5 um for the logic (runs/r20). Every figure names
+its run (runs/README.rst); paths that touch an SRAM rest on its typical-only
+view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 events per cycle | 8.000 | r21 |
-| Latency | exactly 10 cycles | 10 to 10 | r21 |
-| Bench on RTL and both netlists | every run passes | 17 of 17, gatesim 24 of 24 | r21 |
-| Coverage | 90% of lines and branches | 100% and 100% | r21 |
-| Mutants | 85% overall, 70% in control | 90% and 90% | r21 |
-| Equivalence, crossings, constraints | pass | pass | r21 |
-| Die area | at most 2,687,373 um2 | 2,687,372 um2 (2062.64 x 1302.88 um) | r21 |
+| Throughput | 8 events per cycle | 8.000 | r22 |
+| Latency | exactly 10 cycles | 10 to 10 | r22 |
+| Bench on RTL and both netlists | every run passes | 17 of 17, gatesim 24 of 24 | r22 |
+| Coverage | 90% of lines and branches | 100% and 100% | r22 |
+| Mutants | 85% overall, 70% in control | 90% and 90% | r22 |
+| Equivalence, crossings, constraints | pass | pass | r22 |
+| Die area | at most 2,687,373 um2 | 2,687,372 um2 (2062.64 x 1302.88 um) | r22 |
 | Utilization of the placeable area (own script) | 45% at the first synthesis (outline sizing) | 39.8% at the first synthesis of 921,775 um2; 45.8% routed of 921,875 um2 | r20, r21 |
 | Global route overflow | 0 | 65, all one over, 61 of them at the SRAMs' north-facing pin edges (runs/r21) | r20 |
-| Setup, high mode, ss | WNS >= 0 | -3.039 ns (126 endpoints, one repeater); +0.035 ns by the flow after the second ECO round | r21 |
-| Setup, low and shift modes, ss | WNS >= 0 | +3.721 and +3.832 ns | r21 |
-| Hold, every mode and corner | >= 0 | +0.064 ns worst (ff) | r21 |
-| Clock-pin slew at tt | <= 150 ps | 125.9 ps | r21 |
+| Setup, high mode | WNS >= 0 | +0.011 ns at ss, +2.584 at tt, +3.577 at ff | r22 |
+| Setup, low and shift modes | WNS >= 0 | +3.832 ns at ss in both | r22 |
+| Hold, every mode and corner | >= 0 | +0.063 ns worst (ff) | r22 |
+| Clock-pin slew at tt | <= 150 ps | 126.3 ps | r22 |
 | clk_core insertion delay (own script, extracted) | <= 3.5 ns | 3.435 ns at ss, 1.268 ns at ff (high mode; low and shift lower) | r21 |
 | Skew with the SRAM clock pins (own script, extracted) | <= 0.6 ns | 0.506 ns at ss, 0.161 ns at ff | r21 |
-| Router violations | 0 | 0 | r21 |
-| DRC (deck) | 0 | 0 | r21 |
-| LVS | clean | clean | r21 |
-| Antennas | 0 | 12 nets; 3 in the flow's check after the second ECO round | r21 |
-| Slew and capacitance | within limits | 45 pins over 1 ns, 2 over capacitance (one repeater's nets) | r21 |
-| Static IR drop | <= 3% per rail | 0.59% (10.68 mV) | r21 |
+| Router violations | 0 | 0 | r22 |
+| DRC (deck) | 0 | 0 | r22 |
+| LVS | clean | clean | r22 |
+| Antennas | 0 | 3 nets | r22 |
+| Slew and capacitance | within limits | 23 pins on two nets over 1 ns (worst 1.028 ns), no capacitance miss | r22 |
+| Static IR drop | <= 3% per rail | 0.59% (10.69 mV) | r22 |
 | Scan chains | 16, every chain shifts | 16 chains, 6,088 flops, pass | r21 |
 | Four-state reset | no unknown control output | pass | r21 |
 | Source switch, clk_core phases | >= 6.0 ns | 6.000 ns zero-delay; annotated 5.979 / 5.461 ns at ss, 5.991 / 6.009 ns at ff (high / low, report only) | r21 |
+
+The project's own checks (insertion, skew, utilization, scan shift,
+four-state reset, source switch) ran on the r21 layout, after the first ECO
+round; the second round resized 22 cells, added 66 diodes and rerouted 131 nets without
+touching the clock tree, and the own checks have not been run again on it.
 
 Open items stand in `signoff/pending`, each with its figure and cause. None
 is held against the `signoff` command itself. The global route ends with 65
@@ -67,15 +68,15 @@ saved route starts from its wires but restarts the schedule, which first
 doubled the count (runs/r21).
 
 The hand-off views in `views/` (LEF abstract, SDC per mode, Liberty per mode
-and corner) and the port timing tables in `doc/integration_tables.rst` were
-built from the r18 layout by `make views` and are rebuilt from the final
-layout; sign-off's rebuilt check compares them. The GDS, netlists and SPEF
-of the set are built but not committed.
+and corner) and the port timing tables in `doc/integration_tables.rst` are
+built by `make views` from the r22 layout; sign-off's rebuilt check compares
+them and passes. The GDS, netlists and SPEF of the set are built but not
+committed.
 
 The planned size in the requirements is about 37,000 placed cells, and the
 specification's locked limit reads `cells = 74000`; the synthesized netlist
-(43,142 cells) and the placed design (52,527 cells with diodes, taps and
-repeaters in r21) are within both.
+(43,142 cells) and the placed design (52,593 cells with diodes, taps and
+repeaters in r22) are within both.
 
 ## RTL freeze
 
