@@ -247,5 +247,8 @@ the limit and repeats the diode repair up to three times with a 20% margin.
 A trial of that change from the first round's layout listed 21 drivers in
 place of 7 and then stopped: ``findInst`` returned no instance for a name
 that the timing report escapes differently (``invalid command name
-"NULL"``). The trial was not finished, and the committed stage is the one
-that made r22.
+"NULL"``). With the drivers taken from the timing objects instead, a second
+trial raised 16 of the 21, routed 266 nets again to 0 violations, found 13
+nets over the antenna ratio and was still in its diode repairs when this
+record was written; it has not been extracted or judged. The committed stage
+is the one that made r22.
