@@ -93,17 +93,22 @@ $(BUILD)/11_route.odb: private export FLOW_THREADS = $(ROUTE_THREADS)
 $(eval $(call stage,11_route.odb,fill,12_fill.odb))
 $(eval $(call stage,12_fill.odb,eco,13_eco.odb))
 $(eval $(call stage,13_eco.odb,eco_sizing,14_eco.odb))
-$(eval $(call stage,14_eco.odb,final,6_final.odb))
+$(eval $(call stage,14_eco.odb,eco_final,15_eco.odb,flow/eco_util.tcl))
+$(eval $(call stage,15_eco.odb,final,6_final.odb))
 
 # Each ECO round reads the layout before it extracted, one corner a session.
 $(STAMPS)/eco: $(BUILD)/spef/12_fill_ss.spef $(BUILD)/spef/12_fill_ff.spef
 $(STAMPS)/eco_sizing: $(BUILD)/spef/13_eco_ss.spef $(BUILD)/spef/13_eco_ff.spef
+$(STAMPS)/eco_final: $(BUILD)/spef/14_eco_ss.spef $(BUILD)/spef/14_eco_ff.spef
 
 $(BUILD)/spef/12_fill_%.spef: $(BUILD)/12_fill.odb flow/extract.tcl
 	FLOW_STAGE=12_fill FLOW_CORNER=$* $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*.log
 
 $(BUILD)/spef/13_eco_%.spef: $(BUILD)/13_eco.odb flow/extract.tcl
 	FLOW_STAGE=13_eco FLOW_CORNER=$* $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_13_eco_$*.log
+
+$(BUILD)/spef/14_eco_%.spef: $(BUILD)/14_eco.odb flow/extract.tcl
+	FLOW_STAGE=14_eco FLOW_CORNER=$* $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_14_eco_$*.log
 
 # GDS
 # Streamed by the flow's own KLayout script, with the kit's cell and SRAM
