@@ -93,13 +93,29 @@ $(BUILD)/11_route.odb: private export FLOW_THREADS = $(ROUTE_THREADS)
 $(eval $(call stage,11_route.odb,fill,12_fill.odb))
 $(eval $(call stage,12_fill.odb,eco,13_eco.odb))
 $(eval $(call stage,13_eco.odb,eco_sizing,14_eco.odb))
-$(eval $(call stage,14_eco.odb,eco_final,15_eco.odb,flow/eco_util.tcl))
-$(eval $(call stage,15_eco.odb,final,6_final.odb))
+
+# The late ECO rounds, one script run from each round before it and that
+# round's extraction. A third argument gives a round its own setup margin.
+define eco_round
+$(STAMPS)/$(2): $(BUILD)/$(1).odb $(BUILD)/spef/$(1)_ss.spef $(BUILD)/spef/$(1)_ff.spef $(MACRO_VIEWS) FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1).odb flow/eco_final.tcl flow/eco_util.tcl $(FLOW_TCL) $(MACRO_VIEWS) $(if $(3),--value=setup_margin=$(3))
+
+$(BUILD)/$(2).odb: $(STAMPS)/$(2)
+	mkdir -p $(LOGS)
+	$(if $(3),FLOW_ECO_SETUP_MARGIN=$(3)) FLOW_ECO_SOURCE=$(1) FLOW_ECO_STAGE=$(2) $(RUN) flow/eco_final.tcl 2>&1 | tee $(LOGS)/eco_final_$(2).log
+
+$(BUILD)/spef/$(2)_%.spef: $(BUILD)/$(2).odb flow/extract.tcl
+	FLOW_STAGE=$(2) FLOW_CORNER=$$* $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$(2)_$$*.log
+endef
+$(eval $(call eco_round,14_eco,15_eco))
+$(eval $(call eco_round,15_eco,16_eco))
+$(eval $(call eco_round,16_eco,17_eco))
+$(eval $(call eco_round,17_eco,18_eco,0.1))
+$(eval $(call stage,18_eco.odb,final,6_final.odb))
 
 # Each ECO round reads the layout before it extracted, one corner a session.
 $(STAMPS)/eco: $(BUILD)/spef/12_fill_ss.spef $(BUILD)/spef/12_fill_ff.spef
 $(STAMPS)/eco_sizing: $(BUILD)/spef/13_eco_ss.spef $(BUILD)/spef/13_eco_ff.spef
-$(STAMPS)/eco_final: $(BUILD)/spef/14_eco_ss.spef $(BUILD)/spef/14_eco_ff.spef
 
 $(BUILD)/spef/12_fill_%.spef: $(BUILD)/12_fill.odb flow/extract.tcl
 	FLOW_STAGE=12_fill FLOW_CORNER=$* $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*.log

@@ -2,23 +2,31 @@ source [file dirname [info script]]/setup.tcl
 source $root/flow/settings.tcl
 source $root/flow/eco_util.tcl
 
-# THIRD ECO ROUND: LONG WIRES AND THE LAST ANTENNAS
+# LATE ECO ROUNDS: LONG WIRES AND THE LAST ANTENNAS
 # The second round's layout, extracted, left two nets over the SDC's 1 ns
 # slew at ss and three antenna nets, in the flow's reading and in sign-off's
 # (runs/r22). Neither slew net can be helped by sizing: net1715 is a
 # 1,330 um wire from one buf_16 to another (1.03 ns at its end, 1.10 ns of
 # wire delay), and net3654 is driven by an sdfxtp_4, the strongest scan
 # flop, over 600 um and 36 diodes that the antenna repairs gave it; its
-# long met3 is also one of the antenna misses. This round reads slew against
+# long met3 is also one of the antenna misses. A round reads slew against
 # 90% of the limit, raises each driver of a miss that has a stronger cell of
 # its function, and splits each other net with a repeater half way to its
 # far loads. Setup and hold are repaired again with the margins of the
 # earlier rounds, the changed nets routed, and antennas repaired until the
 # checker counts none, at most three times.
-set stage 15_eco
-eco_open 14_eco
+#
+# The Makefile runs the round several times, each from the extraction of
+# the one before, since each round's routes disturb some nets it did not
+# edit: the first took event_time[96] over the slew limit through a diode
+# that its legalization moved, and the later ones left setup a little short
+# on paths from the input stage to lane 6. runs/r23 records what each round
+# listed, mended and left.
+set source_stage $::env(FLOW_ECO_SOURCE)
+set stage $::env(FLOW_ECO_STAGE)
+eco_open $source_stage
 eco_report $stage before
-eco_require_clean_route $build/reports/14_eco_drc.rpt
+eco_require_clean_route $build/reports/${source_stage}_drc.rpt
 
 # NETS OF SLEW AND CAPACITANCE MISSES
 # Read from the check's own report, so that every corner's limits count.
@@ -119,7 +127,7 @@ dict for {name net} $nets {
     set x [expr {($dx + $sx / $n) / 2}]
     set y [expr {($dy + $sy / $n) / 2}]
     set buffer [insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $far -location [list $x $y] \
-        -buffer_name eco_repeater_$split -net_name eco_repeater_net_$split]
+        -buffer_name ${stage}_repeater_$split -net_name ${stage}_repeater_net_$split]
     utl::info FLW 108 [format "%s: %s repeater at (%.1f, %.1f) um before %d of %d loads, reach %.0f um" \
         $name $repeater_cell $x $y $n [llength $loads] $reach]
     incr split
@@ -127,8 +135,14 @@ dict for {name net} $nets {
 utl::info FLW 109 "$raised drivers raised, $split nets split by a repeater"
 
 # The flow's extraction and sign-off's differ by some tens of picoseconds,
-# so setup is repaired with a margin.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# so setup is repaired with a margin, 0.05 ns unless the Makefile gives the
+# round its own (FLOW_ECO_SETUP_MARGIN): the routes of the third round took
+# back 0.062 ns of what its repair had gained (runs/r23).
+set setup_margin 0.05
+if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)]} {
+    set setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.02 -repair_tns 100
 eco_unlock $locked
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -142,7 +156,8 @@ detailed_route -droute_end_iter 64 -output_drc $build/reports/${stage}_drc.rpt -
 
 # ANTENNAS
 # One repair with a 10% margin left three nets in the second round, so the
-# repair runs until none is left, at most three times.
+# repair runs until none is left, at most three times (the first late round
+# needed three: 6 nets, then 1, then none).
 set left [eco_repair_antennas $stage 3 10]
 utl::info FLW 111 "$left antenna nets left"
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -14,6 +14,10 @@ def main():
     stamp, inputs = Path(sys.argv[1]), sys.argv[2:]
     digest = hashlib.sha256()
     for name in inputs:
+        # A setting that is no file, given as --value=NAME=VALUE, counts as text.
+        if name.startswith("--value="):
+            digest.update(name.encode() + b"\0")
+            continue
         path = Path(name)
         if not path.is_file():
             sys.exit(f"stamp: {name} does not exist")
