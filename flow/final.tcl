@@ -8,6 +8,27 @@ if {[info exists ::env(FLOW_FINAL_SOURCE)]} {
 read_design $source_stage
 global_connect
 
+# VERILOG NAMES
+# The late ECO rounds name their repeaters and nets after their stage
+# (15_eco_repeater_0), and a name that starts with a digit is no Verilog
+# identifier; write_verilog leaves it unescaped. Such instances and nets
+# take the prefix "eco_" here, before any view is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach {kind objects} [list Inst [$block getInsts] Net [$block getNets]] {
+    foreach object $objects {
+        set name [$object getName]
+        if {![regexp {^[0-9]} $name]} continue
+        set new_name "eco_$name"
+        if {[$block find$kind $new_name] ne "NULL"} {
+            utl::error FLW 120 "$name cannot become $new_name, which exists"
+        }
+        $object rename $new_name
+        incr renamed
+    }
+}
+utl::info FLW 121 "$renamed instances and nets renamed to Verilog identifiers"
+
 # FINAL VIEWS
 # The database and the DEF are written before any extraction, since
 # extract_parasitics drops the router's patches.
