@@ -75,9 +75,13 @@ Mutants
 -------
 
 With SORT_DEPTH 4 the benches catch the share of mutants that the
-specification's bars ask for. Five mutants survive. None of them changes a
-port, so no test can catch them; the proof that would replace them did not
-finish within signoff's minute.
+specification's bars ask for. Five mutants survived in r22; the whole run
+r23 lists four (93.3% overall, 90.0% in control), those of the first three
+rows of the table below (the window-busy row holds two), and not the
+multiplier bit, and its log does not say whether
+that mutant was drawn. None of them changes a port, so no test can catch
+them; the proof that would replace them did not finish within signoff's
+minute.
 
 ================================================  ============================
 Survivor                                          Why no output changes

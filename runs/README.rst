@@ -242,3 +242,11 @@ the first synthesis.
      - 65 (first route)
      - 0 (router and deck)
      - 422,901 (sign-off cell area)
+   * - `r23 <r23_late_eco.rst>`_ four late ECO rounds, whole sign-off run
+     - SIGNOFF PASS (30 checks)
+     - +0.044 (extracted)
+     - 0
+     - +0.059 (ff)
+     - 65 (first route)
+     - 0 (router and deck)
+     - 423,431 (sign-off cell area)

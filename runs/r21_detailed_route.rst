@@ -252,3 +252,9 @@ trial raised 16 of the 21, routed 266 nets again to 0 violations, found 13
 nets over the antenna ratio and was still in its diode repairs when this
 record was written; it has not been extracted or judged. The committed stage
 is the one that made r22.
+
+The round that followed is recorded in runs/r23. The flow's own extraction
+of the r22 layout reads both slew nets as sign-off does (1.03 and 1.01 ns);
+the statement above holds for the first round's layout, from which the
+second round sized. The trial described above was not taken up: the next
+round adds repeaters where no stronger driver exists.
