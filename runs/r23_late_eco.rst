@@ -188,7 +188,11 @@ Slew and capacitance                        no miss (electrical 28 of 28)
 Mutants, overall / control                  93.3% / 90.0%
 ==========================================  ================================
 
-The run took 20 minutes, most of it the deck's DRC (1,196 s).
+The run took 20 minutes, most of it the deck's DRC (1,196 s). The release
+run on the same layout, ``signoff run signoff/alnilam_cf.toml -j 8
+--release``, gives ``SIGNOFF PASS alnilam_cf: 31 passed; not applicable:
+frozen, levels, faults``: the record check compares the figures with
+``runs/signoff.csv`` and passes.
 
 The project's own checks on the same final database (``make own-checks``,
 ``build/make_own_s7.log``): clock insertion at ss 2.929 / 3.197 / 3.440 ns
