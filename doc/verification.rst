@@ -61,6 +61,12 @@ Script                          Check
 ``tests/switch/run_switch.py``  every clk_core high and low phase at least
                                 6.0 ns through switches both ways; RTL or a
                                 netlist without delays
+``tests/switch/``                through the extracted clock path at ss and ff
+``run_switch_timing.py``          (source pins, enable registers, source gates,
+                                NAND3, tree to the slowest leaf), no phase
+                                around a switch shorter than the shortest
+                                steady phase of the sources before and after
+                                it; phases under 6.0 ns are reported
 ``tests/reset4state/``          Icarus, four-state: no control output unknown
                                 after reset, with clk_pll running or held low
 ``tests/lane/lane_test.py``     one lane against the stream rules at SORT_DEPTH
@@ -69,7 +75,16 @@ Script                          Check
 
 Each was seen to fail on a bad input: a 10 ns clk_pll gives 5.0 ns phases, a
 run without reset leaves every output unknown, and fourteen planted RTL faults
-fail the lane test.
+fail the lane test. The annotated switch run fails when a gate's enable is
+driven straight from the source pin 0.40 ns after its edge (at ss it then
+reaches the latch 1 ps before the clock, and a 0.461 ns phase follows a
+switch) and when one clk_pll high phase after a switch is cut to 4.0 ns.
+
+The annotated run once read a 5.461 ns low phase at ss. That came from the
+testbench, which then drove the gates' enables itself at 0.40 ns after the
+source edge, while the layout's path to the gate takes 0.401 ns. The enables
+now come from the layout's own enable registers, which change them 1.13 to
+1.29 ns after the gates' clock edge at ss (0.35 to 0.41 ns at ff).
 
 Mutants
 -------

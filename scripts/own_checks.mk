@@ -11,8 +11,8 @@ OWN_MODES = high low shift
 OWN_CORNERS = ss_100C_1v60 ff_n40C_1v95
 OWN_STEPS = own-clock own-utilization own-switch own-switch-timing own-scan own-reset4state
 
-# The delay-annotated pulse is a report. SWITCH_PULSE_GATE=--gate makes a
-# phase under 6.0 ns fail the step.
+# Against 6.0 ns the delay-annotated phases are a report. SWITCH_PULSE_GATE=--gate
+# makes a phase under 6.0 ns fail the step.
 SWITCH_PULSE_GATE ?=
 
 .PHONY: own-checks $(OWN_STEPS)
@@ -58,10 +58,12 @@ own-switch:
 	$(PYTHON) tests/switch/run_switch.py --netlist $(OWN_NETLIST) --build $(OWN)/switch
 
 # With delays, the clock path alone. It needs the SPEF and the slowest leaf
-# of the high-rate session of own-clock.
+# of the high-rate session of own-clock. The table gives the shortest high and
+# low phase in steady running and around the switches, and how long after its
+# CLK rise each source gate's enable changes.
 own-switch-timing:
 	@mkdir -p $(OWN)/switch_timing
-	@echo "corner        core_high core_low leaf_high leaf_low lat_pll lat_ref  verdict" > $(OWN)/switch_timing.txt
+	@echo "corner        steady_core   steady_leaf   switch_core   switch_leaf   lat_pll lat_ref gate_pll gate_ref  verdict" > $(OWN)/switch_timing.txt
 	@failed=0; \
 	for corner in $(OWN_CORNERS); do \
 		leaf=$$(awk '{print $$NF}' $(OWN)/clock/high_$$corner.row 2>/dev/null); \

@@ -64,10 +64,30 @@ proc driver_of {iterm} {
     }
     foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
-            return [list inst [$other getInst]]
+            return [list inst [$other getInst] [[$other getMTerm] getName]]
         }
     }
     return ""
+}
+
+# The port behind a clock pin and the buffers on the way.
+proc clock_source {iterm what} {
+    set buffers {}
+    for {set depth 0} {$depth < 20} {incr depth} {
+        lassign [driver_of $iterm] kind driver
+        if {$kind ne "inst"} break
+        if {[llength [signal_inputs $driver]] != 1} {
+            puts "CLOCK PATH FAIL [$driver getName] drives the $what clock and is not a buffer"
+            exit 1
+        }
+        lappend buffers $driver
+        set iterm [lindex [signal_inputs $driver] 0]
+    }
+    if {$kind ne "port"} {
+        puts "CLOCK PATH FAIL the clock of $what does not come from a pin"
+        exit 1
+    }
+    return [list $driver $buffers]
 }
 
 # PATH CELLS
@@ -86,21 +106,63 @@ foreach name $switch_cells {
 set nand [$block findInst u_clock_switch.u_core_nand]
 
 foreach gate {u_gate_pll u_gate_ref u_gate_scan} {
-    set iterm [[$block findInst u_clock_switch.$gate] findITerm CLK]
-    for {set depth 0} {$depth < 20} {incr depth} {
-        lassign [driver_of $iterm] kind driver
-        if {$kind ne "inst"} break
-        if {[llength [signal_inputs $driver]] != 1} {
-            puts "CLOCK PATH FAIL [$driver getName] drives the $gate clock and is not a buffer"
-            exit 1
+    lassign [clock_source [[$block findInst u_clock_switch.$gate] findITerm CLK] $gate] source buffers
+    dict set gate_source $gate $source
+    lappend kept {*}$buffers
+}
+
+# SOURCE ENABLES
+# The GATE of each functional source gate is followed back through its logic
+# to the one enable register, whose D becomes a port of the path. Mode pins on
+# the way are tied to their functional values.
+set mode_values {test_mode 1'b0 scan_en 1'b0}
+set enable_data {}
+set enable_probe {}
+set enable_cells {}
+foreach {gate data} {u_gate_pll pll_enable_next u_gate_ref ref_enable_next} {
+    set frontier [list [[$block findInst u_clock_switch.$gate] findITerm GATE]]
+    set registers {}
+    set logic {}
+    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach iterm $frontier {
+            lassign [driver_of $iterm] kind driver pin
+            if {$kind eq "port" && [dict exists $mode_values $driver]} continue
+            if {$kind ne "inst"} {
+                puts "CLOCK PATH FAIL the $gate enable depends on [expr {$kind eq "port" ? "pin $driver" : "an undriven net"}]"
+                exit 1
+            }
+            if {[[$driver getMaster] isSequential]} {
+                lappend registers [list $driver $pin]
+                continue
+            }
+            if {$driver ni $logic} {
+                lappend logic $driver
+                lappend next {*}[signal_inputs $driver]
+            }
         }
-        lappend kept $driver
-        set iterm [lindex [signal_inputs $driver] 0]
+        set frontier $next
     }
-    if {$kind ne "port"} {
-        puts "CLOCK PATH FAIL the clock of $gate does not come from a pin"
+    set registers [lsort -unique $registers]
+    if {[llength $frontier] || [llength $registers] != 1} {
+        puts "CLOCK PATH FAIL the $gate enable does not come from one register within 6 levels"
         exit 1
     }
+    lassign [lindex $registers 0] register pin
+    set clock [$register findITerm CLK]
+    if {$clock eq "NULL"} {
+        puts "CLOCK PATH FAIL the $gate enable register [$register getName] has no CLK pin"
+        exit 1
+    }
+    lassign [clock_source $clock "$gate enable register"] source buffers
+    if {$source ne [dict get $gate_source $gate]} {
+        puts "CLOCK PATH FAIL the $gate enable register is clocked from $source, the gate from [dict get $gate_source $gate]"
+        exit 1
+    }
+    lappend kept $register {*}$buffers {*}$logic
+    dict set enable_data [$register getName] $data
+    dict set enable_probe $gate [list $register $pin]
+    lappend enable_cells "$gate [$register getName] and [llength $logic] cells"
 }
 
 set leaf_sta_pin [get_pins -quiet $leaf_pin]
@@ -142,11 +204,10 @@ if {$driver ne $nand} {
 set kept [lsort -unique $kept]
 
 # NETLIST OF THE PATH
-# A source gate's enable comes from the testbench, which plays the switch's
-# handshake. Any other input outside the path is tied: clock gates in the
-# tree open (GATE 1), everything else 0.
-set ports {clk_pll clk_ref scan_clk pll_gate ref_gate scan_gate}
-set enable_of {u_clock_switch.u_gate_pll pll_gate u_clock_switch.u_gate_ref ref_gate u_clock_switch.u_gate_scan scan_gate}
+# The testbench plays the switch's handshake on the enable registers' D and
+# holds the scan gate's enable. Any other input outside the path is tied:
+# clock gates in the tree open (GATE 1), resets inactive, everything else 0.
+set ports {clk_pll clk_ref scan_clk pll_enable_next ref_enable_next scan_gate}
 set body {}
 set names {}
 foreach inst $kept {
@@ -158,14 +219,18 @@ foreach inst $kept {
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
             lassign [driver_of $iterm] kind driver
-            if {$pin eq "GATE" && [dict exists $enable_of [$inst getName]]} {
-                set value [dict get $enable_of [$inst getName]]
+            if {$pin eq "GATE" && [$inst getName] eq "u_clock_switch.u_gate_scan"} {
+                set value scan_gate
+            } elseif {$pin eq "D" && [dict exists $enable_data [$inst getName]]} {
+                set value [dict get $enable_data [$inst getName]]
             } elseif {$kind eq "port" && $driver in $ports} {
                 set value $driver
+            } elseif {$kind eq "port" && [dict exists $mode_values $driver]} {
+                set value [dict get $mode_values $driver]
             } elseif {$kind eq "inst" && $driver in $kept} {
                 set value [clean_name [$net getName]]
             } else {
-                set value [expr {$pin eq "GATE" ? "1'b1" : "1'b0"}]
+                set value [expr {$pin in {GATE RESET_B SET_B} ? "1'b1" : "1'b0"}]
             }
         } elseif {$net ne "NULL"} {
             set value [clean_name [$net getName]]
@@ -200,7 +265,7 @@ foreach line $body {
 }
 
 set verilog [open $work/clock_path.v w]
-puts $verilog "module clock_path (input clk_pll, input clk_ref, input scan_clk, input pll_gate, input ref_gate, input scan_gate);"
+puts $verilog "module clock_path ([join [lmap port $ports {string cat "input " $port}] {, }]);"
 foreach wire [lsort -unique $wires] {
     puts $verilog "  wire $wire;"
 }
@@ -214,6 +279,11 @@ close $verilog
 set probes [open $work/clock_path.vh w]
 puts $probes "`define CORE_PROBE [clean_name [$nand getName]].Y"
 puts $probes "`define LEAF_PROBE [clean_name $leaf_name].$leaf_clock"
+foreach {gate side} {u_gate_pll PLL u_gate_ref REF} {
+    lassign [dict get $enable_probe $gate] register pin
+    puts $probes "`define ${side}_GATE_CELL [clean_name u_clock_switch.$gate]"
+    puts $probes "`define ${side}_ENABLE_PROBE [clean_name [$register getName]].$pin"
+}
 close $probes
 
 set map [open $work/clock_path.map w]
@@ -221,4 +291,4 @@ foreach {original name} $names {
     puts $map "[string map {\\ {}} $original] $name"
 }
 close $map
-puts "CLOCK PATH [llength $kept] cells, tree [join $tree { > }], leaf $leaf_pin"
+puts "CLOCK PATH [llength $kept] cells, tree [join $tree { > }], leaf $leaf_pin, enables [join $enable_cells {, }]"

@@ -26,7 +26,16 @@ def rename_endpoint(token, names, ports):
     return f"{instance}/{match.group(2)}" if instance else None
 
 
-def filter_sdf(text, names, ports, loads):
+def path_nets(netlist):
+    """Net on every instance pin of the path netlist, by instance/pin."""
+    nets = {}
+    for instance, connections in re.findall(r"^  \S+ (\S+) \((.*)\);$", netlist, re.M):
+        for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", connections):
+            nets[f"{instance}/{pin}"] = net
+    return nets
+
+
+def filter_sdf(text, names, ports, loads, nets):
     """Keep the path cells' own blocks and the wires between them, under the path's names."""
     text = text.rstrip()
     if not text.endswith(")"):
@@ -49,7 +58,7 @@ def filter_sdf(text, names, ports, loads):
                     continue
                 source = rename_endpoint(wire.group(2), names, ports)
                 sink = rename_endpoint(wire.group(3), names, ports)
-                if source and sink:
+                if source and sink and nets.get(source, source) == nets.get(sink):
                     lines.append(f"{wire.group(1)}(INTERCONNECT {source} {sink} {wire.group(4)}")
                     sinks.append(sink)
             kept.append("\n".join(lines))
@@ -89,8 +98,12 @@ def main():
         names[fields[0]] = fields[1]
         if fields[2:] == ["load"]:
             loads.add(fields[0])
+
+    # A wire is kept only where the path netlist joins its two ends, since a
+    # path pin may be tied or fed by the testbench instead of its layout net.
+    nets = path_nets((args.path / "clock_path.v").read_text())
     text, cells, sinks = filter_sdf((args.path / "final.sdf").read_text(), names, {"clk_pll", "clk_ref", "scan_clk"},
-                                    loads)
+                                    loads, nets)
     if cells != len(names) - len(loads):
         fail(f"the SDF has delays for {cells} of the {len(names) - len(loads)} path cells")
     wires = len(sinks)
@@ -119,40 +132,85 @@ def main():
         fail(f"annotation or run failed: {errors[:3]}, see {args.path / 'run.log'}")
 
     # FIGURES
-    figures = {}
-    for point in ("clk_core", "leaf"):
-        match = re.search(rf"^PULSE {point} phases (\d+) high ([\d.]+) low ([\d.]+)$", log, re.M)
-        if not match:
-            fail(f"no phase line for {point}, see {args.path / 'run.log'}")
-        figures[point] = (int(match.group(1)), float(match.group(2)), float(match.group(3)))
-    match = re.search(r"^PULSE latency clk_pll ([\d.]+) clk_ref ([\d.]+)$", log, re.M)
-    if not match:
-        fail(f"no latency line, see {args.path / 'run.log'}")
-    latency = (float(match.group(1)), float(match.group(2)))
+    steady = {}
+    for source, point, phases, high, low in re.findall(
+            r"^PULSE steady (\S+) (\S+) phases (\d+) high ([\d.]+) low ([\d.]+)$", log, re.M):
+        steady[source, point] = (int(phases), float(high), float(low))
+    switches = []
+    for index, before, after, point, phases, high, low in re.findall(
+            r"^PULSE switch (\d+) (\S+) (\S+) (\S+) phases (\d+) high ([\d.]+) low ([\d.]+)$", log, re.M):
+        switches.append((int(index), before, after, point, int(phases), float(high), float(low)))
+    gates = {}
+    for source, changes, early, late in re.findall(
+            r"^PULSE gate (\S+) changes (\d+) after clock ([\d.]+) to ([\d.]+)$", log, re.M):
+        gates[source] = (int(changes), float(early), float(late))
+    latency = re.search(r"^PULSE latency clk_pll ([\d.]+) clk_ref ([\d.]+)$", log, re.M)
+    unknown = re.search(r"^PULSE unknown clk_core (\d+) leaf (\d+)$", log, re.M)
+    sources = ("clk_pll", "clk_ref")
+    points = ("clk_core", "leaf")
+    if len(steady) != 4 or len(switches) < 2 * len(points) or len(gates) != 2 or not latency or not unknown:
+        fail(f"the phase report is incomplete, see {args.path / 'run.log'}")
+    if len(re.findall(r"^PULSE", log, re.M)) != len(steady) + len(switches) + len(gates) + 2:
+        fail(f"a phase report line is not understood, see {args.path / 'run.log'}")
+    latency = (float(latency.group(1)), float(latency.group(2)))
 
-    # The sources have exact 6.0 ns phases at 83.3 MHz, so any difference
-    # between rise and fall delays puts one phase under the limit. The figure
-    # is therefore a report unless --gate is given.
+    # CHECKS
+    # A phase around a switch fails when it is shorter than the steady running
+    # of the sources on either side (1 ps for rounding), since only the switch
+    # can make it so. Against the specification's 6.0 ns every phase is a report
+    # unless --gate is given, because the sources have exact 6.0 ns phases and
+    # any difference between rise and fall delays puts one phase under it.
     faults = []
-    short = []
-    for point, (phases, high, low) in figures.items():
+    for point in points:
+        phases = sum(steady[source, point][0] for source in sources)
+        phases += sum(entry[4] for entry in switches if entry[3] == point)
         if phases < 200:
             faults.append(f"{phases} phases at {point}")
-        if min(high, low) < args.limit:
-            short.append(f"{min(high, low):.3f} ns phase at {point}")
+        for source in sources:
+            if steady[source, point][0] < 20:
+                faults.append(f"{steady[source, point][0]} steady phases of {source} at {point}")
+    for index, before, after, point, phases, high, low in switches:
+        floor = min(min(steady[source, point][1:]) for source in (before, after) if source in sources)
+        if phases == 0:
+            faults.append(f"no phase at {point} around switch {index}")
+        elif min(high, low) < floor - 0.001:
+            faults.append(f"{min(high, low):.3f} ns phase at {point} around switch {index} ({before} to {after}), "
+                          f"steady {floor:.3f} ns")
+    count = max(entry[0] for entry in switches)
+    for source, (changes, early, late) in gates.items():
+        if changes < count:
+            faults.append(f"{changes} enable changes at the {source} gate")
+    if int(unknown.group(1)) or int(unknown.group(2)):
+        faults.append(f"unknown values at clk_core ({unknown.group(1)}) and leaf ({unknown.group(2)})")
     if min(latency) <= 0.5:
         faults.append("no path delay, so the annotation did not act")
-    if args.gate:
-        faults += short
-    verdict = "FAIL" if faults else f"under {args.limit:.1f}" if short else "pass"
-    row = (f"{args.corner:<13s} {figures['clk_core'][1]:7.3f} {figures['clk_core'][2]:7.3f} "
-           f"{figures['leaf'][1]:7.3f} {figures['leaf'][2]:7.3f} {latency[0]:7.3f} {latency[1]:7.3f}  {verdict}")
+
+    def shortest(kind, point):
+        if kind == "steady":
+            return (min(steady[source, point][1] for source in sources),
+                    min(steady[source, point][2] for source in sources))
+        entries = [entry for entry in switches if entry[3] == point and entry[4]]
+        return min(entry[5] for entry in entries), min(entry[6] for entry in entries)
+
+    figures = {(kind, point): shortest(kind, point) for kind in ("steady", "switch") for point in points}
+    short = min(min(pair) for pair in figures.values())
+    if args.gate and short < args.limit:
+        faults.append(f"{short:.3f} ns phase under {args.limit:.1f} ns")
+    verdict = "FAIL" if faults else f"under {args.limit:.1f}" if short < args.limit else "pass"
+
+    columns = "".join(f"{high:.3f}/{low:.3f}".ljust(14) for high, low in figures.values())
+    row = (f"{args.corner:<13s} {columns}{latency[0]:7.3f} {latency[1]:7.3f} "
+           f"{gates['clk_pll'][1]:8.3f} {gates['clk_ref'][1]:8.3f}  {verdict}")
     if args.table:
         with open(args.table, "a") as handle:
             handle.write(row + "\n")
-    print(f"switch_timing {args.corner}: clk_core high {figures['clk_core'][1]:.3f} low {figures['clk_core'][2]:.3f} ns, "
-          f"leaf high {figures['leaf'][1]:.3f} low {figures['leaf'][2]:.3f} ns, "
-          f"latency {latency[0]:.3f} (clk_pll) {latency[1]:.3f} (clk_ref) ns, {cells} cells, {wires} wires, {verdict}")
+    for (kind, point), (high, low) in figures.items():
+        print(f"switch_timing {args.corner}: {kind} {point} high {high:.3f} low {low:.3f} ns")
+    for source, (changes, early, late) in gates.items():
+        print(f"switch_timing {args.corner}: {source} gate enable changes {changes} times, "
+              f"{early:.3f} to {late:.3f} ns after its CLK rise")
+    print(f"switch_timing {args.corner}: latency {latency[0]:.3f} (clk_pll) {latency[1]:.3f} (clk_ref) ns, "
+          f"{cells} cells, {wires} wires, {verdict}")
     if faults:
         fail("; ".join(faults))
 
