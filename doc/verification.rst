@@ -55,23 +55,23 @@ against exact rational arithmetic.
 Own scripts
 -----------
 
-==============================  ==============================================
-Script                          Check
-==============================  ==============================================
-``tests/switch/run_switch.py``  every clk_core high and low phase at least
-                                6.0 ns through switches both ways; RTL or a
-                                netlist without delays
-``tests/switch/``                through the extracted clock path at ss and ff
-``run_switch_timing.py``          (source pins, enable registers, source gates,
-                                NAND3, tree to the slowest leaf), no phase
-                                around a switch shorter than the shortest
-                                steady phase of the sources before and after
-                                it; phases under 6.0 ns are reported
-``tests/reset4state/``          Icarus, four-state: no control output unknown
-                                after reset, with clk_pll running or held low
-``tests/lane/lane_test.py``     one lane against the stream rules at SORT_DEPTH
-                                4 to 8
-==============================  ==============================================
+======================================  ==============================================
+Script                                  Check
+======================================  ==============================================
+``tests/switch/run_switch.py``          every clk_core high and low phase at least
+                                        6.0 ns through switches both ways; RTL or a
+                                        netlist without delays
+``tests/switch/run_switch_timing.py``   through the extracted clock path at ss and ff
+                                        (source pins, enable registers, source gates,
+                                        NAND3, tree to the slowest leaf), no phase
+                                        around a switch shorter than the shortest
+                                        steady phase of the sources before and after
+                                        it; phases under 6.0 ns are reported
+``tests/reset4state/``                  Icarus, four-state: no control output unknown
+                                        after reset, with clk_pll running or held low
+``tests/lane/lane_test.py``             one lane against the stream rules at SORT_DEPTH
+                                        4 to 8
+======================================  ==============================================
 
 Each was seen to fail on a bad input: a 10 ns clk_pll gives 5.0 ns phases, a
 run without reset leaves every output unknown, and fourteen planted RTL faults
