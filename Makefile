@@ -111,7 +111,8 @@ $(eval $(call eco_round,14_eco,15_eco))
 $(eval $(call eco_round,15_eco,16_eco))
 $(eval $(call eco_round,16_eco,17_eco))
 $(eval $(call eco_round,17_eco,18_eco,0.1))
-$(eval $(call stage,18_eco.odb,final,6_final.odb))
+$(eval $(call eco_round,18_eco,19_eco,0.1))
+$(eval $(call stage,19_eco.odb,final,6_final.odb))
 
 # Each ECO round reads the layout before it extracted, one corner a session.
 $(STAMPS)/eco: $(BUILD)/spef/12_fill_ss.spef $(BUILD)/spef/12_fill_ff.spef

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source $root/flow/settings.tcl
 
-set source_stage 18_eco
+set source_stage 19_eco
 if {[info exists ::env(FLOW_FINAL_SOURCE)]} {
     set source_stage $::env(FLOW_FINAL_SOURCE)
 }
