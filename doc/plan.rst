@@ -14,22 +14,22 @@ margins, floorplan and clocking.
 Units
 -----
 
-==================  =================  =========  ===============================
-Unit                Module             Instances  Contents
-==================  =================  =========  ===============================
-Input stage         ``input_stage``    1          port registers, lane 0 packet
-                                                  decode, frame state,
-                                                  configuration, error flags
-Event lane          ``event_lane``     8          reorder and history
-                                                  (``sort_window``), state and
-                                                  update (``cluster_state``),
-                                                  SRAM wrapper
-Threshold unit      ``threshold_unit`` 1          sweep datapath, shared
-Output stage        ``output_stage``   1          alignment and port registers
-Clock switch        ``clock_switch``   1          three gated sources, balanced
-                                                  OR, handshake
-Reset synchronizer  ``reset_sync``     1          core reset, clk_core
-==================  =================  =========  ===============================
+==================  ==================  =========  ===============================
+Unit                Module              Instances  Contents
+==================  ==================  =========  ===============================
+Input stage         ``input_stage``     1          port registers, lane 0 packet
+                                                   decode, frame state,
+                                                   configuration, error flags
+Event lane          ``event_lane``      8          reorder and history
+                                                   (``sort_window``), state and
+                                                   update (``cluster_state``),
+                                                   SRAM wrapper
+Threshold unit      ``threshold_unit``  1          sweep datapath, shared
+Output stage        ``output_stage``    1          alignment and port registers
+Clock switch        ``clock_switch``    1          three gated sources, balanced
+                                                   OR, handshake
+Reset synchronizer  ``reset_sync``      1          core reset, clk_core
+==================  ==================  =========  ===============================
 
 Pipeline
 --------
@@ -54,7 +54,7 @@ E(r+2) to E9   alignment, ``8 - r`` stages
 E10            output register; ``hist_*`` valid in cycle 10
 =============  ==============================================================
 
-We issue the read from the pins so that the state is in the entry at insertion
+The read is issued from the pins so that the state is in the entry at insertion
 and the head can leave in its own insertion cycle. The loop is then register to
 register: entry state, update, entry state. The SRAM read and its wiring are
 outside it, and only the capture at E2 sees the half-cycle read.
@@ -100,8 +100,8 @@ Frame timing
 
 With the frame-end packet on the pins in cycle c, the last event of the frame
 can be on the pins in cycle c+3. It is released by cycle c+11 and its state is
-written at E(c+12). Its output is in cycle c+13. We start the sweep at E(c+16),
-with three cycles of margin, and copy the shadow configuration then, so that a
+written at E(c+12). Its output is in cycle c+13. The sweep starts at E(c+16),
+with three cycles of margin, and the shadow configuration is copied then, so that a
 packet on the pins up to cycle c+13 counts regardless of traffic. The sweep
 reads one cluster per cycle for 2,048 cycles and its datapath is at most 32
 cycles deep, so ``tdc_ready`` is held at 0 for a fixed 2,080 cycles. The
@@ -112,8 +112,8 @@ Threshold unit
 --------------
 
 The sweep computes the order of each cluster from its background count B, the
-window w and the target code Tc in the fixed point of the interface note. We
-compare B mu^(k-1) against T (k-1)! so that no division is needed, and
+window w and the target code Tc in the fixed point of the interface note. It
+compares B mu^(k-1) against T (k-1)! so that no division is needed, and
 the comparison for k = 5 is not made because 5 is also the fallback order. The
 integer bits and the bounds of every intermediate are recorded in the
 threshold datapath range analysis, which applies the method of
@@ -123,14 +123,14 @@ Bit-widths for Arithmetic Circuits" (Section III).
 Resets
 ------
 
-=============  =============================  ===============================
-Reset          Minimum length                 Reason
-=============  =============================  ===============================
+==============  =============================  ===============================
+Reset           Minimum length                 Reason
+==============  =============================  ===============================
 ``core_rst_n``  four clk_core cycles           two synchronizer stages, one
-                                              edge to clear, one of margin
-``clk_rst_n``  100 ns (four clk_ref cycles)   asynchronous clear of the switch
-                                              and the core reset synchronizer
-=============  =============================  ===============================
+                                               edge to clear, one of margin
+``clk_rst_n``   100 ns (four clk_ref cycles)   asynchronous clear of the switch
+                                               and the core reset synchronizer
+==============  =============================  ===============================
 
 The switch's flip-flops and the core reset synchronizer are the only
 asynchronous clears. The switch needs its clear because clk_pll may be stopped
@@ -143,21 +143,21 @@ Size and outline
 ----------------
 
 The first synthesis of the full RTL, at SORT_DEPTH 6, gave 45,898 cells with
-326,638 um2 of standard cells. We map with ABC's delay script
+326,638 um2 of standard cells. Synthesis maps with ABC's delay script
 (``ABC_AREA = 1``), because the speed script left the unsized netlist 1.1 ns
 further from 12 ns at ss (33,276 cells). Each step of SORT_DEPTH costs about
-170 cells a lane, so we set SORT_DEPTH to 4, the nearest to the planned 37,000
+170 cells a lane, so SORT_DEPTH is set to 4, the nearest to the planned 37,000
 placed cells: 43,150 synthesized cells (306,165 um2 before scan) and 45,829
-placed cells after repair. We record the corrected planned size as 46,000
-placed cells. The difference is the delay mapping, not function.
+placed cells after repair. The corrected planned size is recorded as
+46,000 placed cells. The difference is the delay mapping, not function.
 
 The core was first sized from the first synthesis with every clk_core flop
 counted at the area of its scan twin (366,588 um2), for 45% of the placeable
 area, W = 1.6 H and 10 um keep-outs round the SRAMs. That outline (1993.64 x
 1245.76 um) did not route. Every west-east wire must pass each SRAM column in
 the height that the two rows leave free, and the lanes spread over two or
-three columns because the room beside their own SRAM was too small. We then
-fixed a larger outline by the routing, and froze it with the RTL:
+three columns because the room beside their own SRAM was too small. A larger outline was
+then fixed by the routing, and froze it with the RTL:
 
 =======================================  ===============================
 Quantity                                 Value
@@ -254,7 +254,7 @@ the first SRAMs get a narrow met4 pair of their own. Supplies are fed at both
 ends of every met5 strap on the west and east edges, 48 points for each
 supply. Signals route on met1 to met4.
 
-We chose this floorplan over the same rows without repeater strips (runs/r20),
+This floorplan was chosen over the same rows without repeater strips (runs/r20),
 in which repair left 248 of the 256 read data pins over their capacitance
 limit, at 0.09 pF against 0.028 pF, because no row lay within 400 um of them.
 
@@ -281,6 +281,11 @@ The insertion budget at ss is 3.5 ns from the clock pin: 0.7 ns through the
 switch, 1.8 ns of trunk down the centre gap to the band, and 1.0 ns from
 the H-tree through the functional clock gates to the registers. The skew
 budget is 0.6 ns over all clk_core sinks, the SRAM clock pins included.
+As built in the released layout (r24, extracted, the project's own clock
+report), the high-rate mode's insertion at ss runs from 2.933 to 3.438 ns
+(mean 3.196 ns), the SRAM clock pins from 2.950 to 3.349 ns, and the skew
+is 0.505 ns; at ff the insertion is 1.109 to 1.269 ns and the skew
+0.159 ns. The low-rate and shift modes are 0.06 and 0.09 ns earlier at ss.
 
 The built tree also holds every clock pin to 150 ps of slew at the typical
 corner, as sign-off requires, so no tree net carries more than its driver
@@ -303,5 +308,7 @@ IR drop
 -------
 
 The specification allows 3% per rail, 54 mV at the typical corner's 1.80 V, and
-we take it whole at this level. Drop in the chip's grid up to the block's feed
+the block takes it whole. Drop in the chip's grid up to the block's feed
 points belongs to the receiver's top level and must be budgeted there.
+Sign-off's static analysis of the released layout, fed at the met5 straps'
+ends, reads 10.70 mV (0.59%) (r24).

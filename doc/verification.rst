@@ -90,8 +90,8 @@ Mutants
 -------
 
 With SORT_DEPTH 4 the benches catch the share of mutants that the
-specification's bars ask for. Five mutants survived in r22; the whole run
-r23 lists four (93.3% overall, 90.0% in control), those of the first three
+specification's bars ask for. Five mutants survived in r22; the whole runs
+r23 and r24 list four (93.3% overall, 90.0% in control), those of the first three
 rows of the table below (the window-busy row holds two), and not the
 multiplier bit, and its log does not say whether
 that mutant was drawn. None of them changes a port, so no test can catch

@@ -250,3 +250,11 @@ the first synthesis.
      - 65 (first route)
      - 0 (router and deck)
      - 423,431 (sign-off cell area)
+   * - `r24 <r24_release_build.rst>`_ release build from an empty folder, seven ECO rounds, whole sign-off run
+     - SIGNOFF PASS (30 checks)
+     - +0.074 (extracted)
+     - 0
+     - +0.060 (ff)
+     - 65 (first route)
+     - 0 (router and deck)
+     - 423,431 (sign-off cell area)

@@ -57,7 +57,8 @@ SRAM read data pins over 0.028 pF         248 of 256      0               0
 clk_core insertion at ss, placed (ns)     4.226           3.583           3.476
 Global route overflow                     15,554          not recorded    293
   met1 / met2 / met3 / met4               5,586 / 3,069   (stopped)       76 / 67 /
-                                          / 5,652 / 1,247                 132 / 18
+                                          / 5,652 /                       132 / 18
+                                          1,247
 Overflow by area                          81% at x 1700   \-              scattered, 1 or
                                           to 1900 um                      2 a gcell
 Global route time                         over 20 min     over 20 min     4 min 28 s

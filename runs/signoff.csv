@@ -10,11 +10,11 @@ alnilam_cf,core_area_um2,2.65304e+06
 alnilam_cf,die_area_um2,2.68737e+06
 alnilam_cf,excepted_endpoints,156
 alnilam_cf,exceptions,9
-alnilam_cf,hold_slack_ns,0.059029
+alnilam_cf,hold_slack_ns,0.059639
 alnilam_cf,max_delays_ns,6
 alnilam_cf,period_ns,12
-alnilam_cf,power_mw,116.447
-alnilam_cf,setup_slack_ns,0.044119
+alnilam_cf,power_mw,116.474
+alnilam_cf,setup_slack_ns,0.073668
 alnilam_cf,synth_cells,43142
 alnilam_cf,timed_endpoints,45298
-alnilam_cf,wire_length_um,2.58819e+06
+alnilam_cf,wire_length_um,2.58825e+06
