@@ -79,6 +79,12 @@ fail the lane test. The annotated switch run fails when a gate's enable is
 driven straight from the source pin 0.40 ns after its edge (at ss it then
 reaches the latch 1 ps before the clock, and a 0.461 ns phase follows a
 switch) and when one clk_pll high phase after a switch is cut to 4.0 ns.
+The switch run without delays also fails on a lost event: with a copy of the
+RTL whose input register drops lane 3's valid whenever bits 3 and 5 of
+``tdc_time`` are set (``valid_q <= tdc_valid & ~{4'b0, tdc_time[3] &
+tdc_time[5], 3'b0}``), ``run_switch.py --rtl`` stops with the bench's
+mismatch on ``hist_valid[3]`` (segment 1, cycle 19) and ``SWITCH FAIL``,
+exit status 1. That copy is not committed; the edit above reproduces it.
 
 The annotated run once read a 5.461 ns low phase at ss. That came from the
 testbench, which then drove the gates' enables itself at 0.40 ns after the
