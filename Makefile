@@ -149,13 +149,23 @@ gds: $(BUILD)/6_final.gds
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks
 # of what it does not measure. Both run, and either failing fails the target.
-.PHONY: signoff
-signoff: $(BUILD)/6_final.gds views-stage
+# The layouts are built first, with up to three stages side by side, so that
+# the two extractions of each late ECO round run together. Then release 1.0
+# is signed off and checked, and ECO 1 after it.
+LAYOUT_JOBS = 3
+
+.PHONY: signoff layouts
+layouts:
+	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(BUILD)/6_final.gds views-stage eco1-views-stage
+
+signoff: layouts
 	status=0; signoff run signoff/alnilam_cf.toml -j $(THREADS) --record 2>&1 | tee build/signoff.log || status=1; \
-		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+		$(MAKE) --no-print-directory own-checks || status=1; \
+		$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
 
 include scripts/own_checks.mk
 include scripts/views.mk
+include eco/eco1/eco1.mk
 
 # TIMING BY MODE
 # Setup at ss after placement, one session a mode.
@@ -192,14 +202,14 @@ clean:
 # What CI runs. The function checks, the model and the flow through global
 # placement are independent and run side by side; each leaves a verdict file.
 TESTS = build/tests
-TEST_PARTS = signoff-function model-tests flow-checks own-scripts
+TEST_PARTS = signoff-function model-tests flow-checks own-scripts eco1-function
 
 .PHONY: test picture $(TEST_PARTS)
 
 test:
 	rm -rf $(TESTS)
 	mkdir -p $(TESTS)
-	-$(MAKE) --no-print-directory -j4 $(TEST_PARTS)
+	-$(MAKE) --no-print-directory -j5 $(TEST_PARTS)
 	$(PYTHON) scripts/test_summary.py $(TESTS) $(TEST_PARTS)
 
 signoff-function:
@@ -212,6 +222,14 @@ model-tests:
 
 flow-checks:
 	( $(MAKE) --no-print-directory ci-flow && signoff run signoff/alnilam_cf.toml --early $(BUILD)/6_global_place.odb ) \
+		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
+
+# ECO 1 on its patched copy: the locked limits, design.json and the bench,
+# and the copy's model tests
+eco1-function:
+	( $(MAKE) --no-print-directory eco1-source \
+		&& signoff run signoff/alnilam_cf_eco1.toml --only lock,design,bench --out $(TESTS)/eco1 \
+		&& cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider model/tests ) \
 		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
 
 own-scripts:

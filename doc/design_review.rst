@@ -153,3 +153,73 @@ Second review
      - Both sides follow one registered request, which changes only once the
        previous switch has completed.
      - bench ``switch``; source-switch simulation
+
+ECO 1 review
+------------
+
+ECO 1 changes ``stat_error`` on the signed-off layout of release 1.0 (interface
+note, section "Error flags"). The rows are the failing cases shown against
+the change and its method before the RTL patch and the ECO script were
+written. The bench runs named here are those of the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Sticky flags: after the first error every later frame reads as faulty,
+       and clearing them takes a reset, which drops a frame and reinitializes
+       every cluster.
+     - serious
+     - The change itself: flags are gathered over frame periods and reported
+       at each obeyed frame start, stable for a whole period.
+     - bench ``errors``, ``frames``, ``sweep``; model tests of the period rule;
+       sign-off run of the ECO (run record "ECO 1")
+   * - E2
+     - A clear of the live flags at a frame start loses the errors raised
+       between the firmware's read and the clear, and at the minimum frame gap
+       the complete flags of a frame and its sweep stand for one cycle.
+     - serious
+     - The reported set is loaded at the obeyed frame start from the gathering
+       set, and gathering restarts after the start's own cycle, so no error
+       falls between the two sets.
+     - bench ``errors`` and ``frames`` (errors before, in and after the start
+       cycle, consecutive periods)
+   * - E3
+     - A frame start dropped while ``tdc_ready`` is 0 (initialization, sweep,
+       a source switch in the gap) sets flag 0, not flag 3, and would end a
+       period if "ignored" meant any start that is not obeyed.
+     - moderate
+     - Obeyed is defined as accepted in the gap state. A dropped start sets
+       flag 0 and an ignored one flag 3, and neither ends a period.
+     - bench ``sweep``, ``switch`` and ``frames``
+   * - E4
+     - The own source-switch check takes its cases from the tree it runs in,
+       and the case generator kept flag 0 sticky, so release 1.0's switch case
+       fails on the ECO's netlist and a regenerated case would fail on the
+       patched RTL.
+     - moderate
+     - The generator's expectation is part of the patch, and the ECO's own
+       checks run from the patched copy.
+     - own checks of the ECO (``make eco1-own-checks``)
+   * - E5
+     - The release's wire-stripping step also strips every net with a
+       non-default rule, the clock trunk included, whose insertion margin is
+       62 ps and hold margin 60 ps at ff; editing that step would rerun
+       release 1.0's late ECO rounds.
+     - serious
+     - The ECO strips only the nets whose pins it changed, with its own step,
+       and stops if one of them carries the trunk rule.
+     - ECO script (``eco/eco1/eco1.tcl``); frozen check and clock figures of
+       the ECO's sign-off run
+   * - E6
+     - Extraction before the database is written drops the router's patches.
+     - serious
+     - The ECO ends with the release's final stage unchanged: database and
+       DEF first, then extraction in sessions of their own, then the GDS.
+     - ``make eco1``; the ECO's DRC and LVS

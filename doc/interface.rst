@@ -37,7 +37,7 @@ Port              Dir  Width  Edge   Description
 ``scan_en``       in   1      north  scan shift enable
 ``scan_in``       in   16     north  scan chain inputs
 ``scan_out``      out  16     north  scan chain outputs
-``stat_error``    out  4      north  sticky error flags
+``stat_error``    out  4      north  error flags of the last frame period
 ================  ===  =====  =====  ==========================================
 
 All data ports are timed to clk_core. Inputs are sampled on the rising edge and
@@ -262,8 +262,7 @@ Events of different lanes in one cycle                 independent
 Error flags
 -----------
 
-``stat_error`` is sticky and cleared only by a reset. A flag caused by a word on
-the pins in cycle a is 1 from cycle a+2.
+A flag is set by a word on the pins in cycle a and gathered from cycle a+2.
 
 ===  =====================================================================
 Bit  Set by
@@ -273,6 +272,51 @@ Bit  Set by
 2    a late event
 3    a window packet out of range, or a frame packet in the wrong state
 ===  =====================================================================
+
+The flags are gathered over frame periods and reported once a period, so
+that ``stat_error`` is stable for a whole frame. A period ends at an obeyed
+frame start, that is a frame-start packet accepted (``tdc_ready`` at 1 in its
+cycle) in the gap state. A dropped frame start (``tdc_ready`` at 0, during
+initialization, the sweep or a source switch) sets flag 0, an ignored one
+(accepted in any other state) sets flag 3, and neither ends a period.
+
+For an obeyed frame start on the pins in cycle s, ``stat_error`` shows from
+cycle s+2 the flags set by the words of every cycle up to and including s
+since the previous obeyed frame start, or since the reset. Gathering starts
+again with the words of cycle s+1. ``stat_error`` changes at no other time,
+except that either reset clears the gathered and the reported flags. It
+reads 0 from the reset until cycle s+2 of the first obeyed frame start after
+it, and the words dropped during the initialization are reported then. Each
+error is therefore reported in exactly one period, and the firmware reads
+the flags of a period in any cycle from s+2 of the start that ends it to the
+next obeyed frame start.
+
+In the table, s is an obeyed frame start, s' the next one and s'' the one
+after that. A flag shown from s'+2 stands until s''+1.
+
+=================================================  ====  ==========================
+Case                                               Flag  ``stat_error`` shows it
+=================================================  ====  ==========================
+Error by a word after the start before s           any   s+2 to s'+1
+Lane 1-7 event in cycle s, outside the frame       1     s+2 to s'+1
+Error by a word from cycle s+1 on, up to s'        any   from s'+2
+Frame start dropped (``tdc_ready`` at 0)           0     from s'+2, and ends no
+                                                         period
+Frame start ignored (open, closing or drain)       3     from s'+2, and ends no
+                                                         period
+Word offered during the sweep                      0     from s'+2
+Event offered in the gap state                     1     from s'+2
+Words offered during a source switch in the gap    0     from s'+2, and a frame
+                                                         start then is dropped
+``core_rst_n`` alone                               all   cleared, 0 until the first
+                                                         obeyed start's s+2
+``clk_rst_n`` alone                                all   as for ``core_rst_n``
+=================================================  ====  ==========================
+
+Release 1.0 behaves differently: its ``stat_error`` is the gathered set
+itself, sticky from a+2 and cleared only by a reset, and a frame start ends
+nothing. Release 1.1, which is release 1.0's layout with ECO 1, behaves as
+this section says.
 
 Registers
 ---------

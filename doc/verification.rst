@@ -120,3 +120,57 @@ multiplier bit in the p4 reduction                set only when m >= 2048,
                                                   exceeds every target, so the
                                                   order is 5 either way
 ================================================  ============================
+
+ECO 1
+-----
+
+The RTL change of ECO 1 and its tests are one patch (``eco/eco1/eco1.patch``)
+that ``make eco1-source`` applies to a copy of the tree under
+``build/eco1/src``. In the copy, the model reports ``stat_error`` per frame
+period, the generator takes every flag from the model with no masked bits,
+and the bench compares ``stat_error`` in every cycle, through switches and
+resets too. The bench finds its cases beside its own folder, so sign-off runs
+the copy's bench from the project's root (``signoff/alnilam_cf_eco1.toml``
+reads ``build/eco1/design.json``, which names the copy's files).
+
+The cases cover every row of the table in the interface note (section "Error
+flags"):
+
+=======================================  ======================================
+Case                                     Where
+=======================================  ======================================
+error before the start cycle             ``errors`` segment 1 (bad window at 3,
+                                         gap event at 7, start at 8); ``sweep``
+error with the start (lane 1-7 event)    ``errors`` segment 3; ``frames``,
+                                         ``switch`` and the reset runs
+error after the start cycle              ``errors`` segment 1 (bad window one
+                                         cycle after the start, late event)
+dropped frame start                      ``errors`` segment 1 (start in the
+                                         sweep); ``sweep`` (last sweep cycle)
+ignored frame start                      ``errors`` segments 8, 9 and 11 (open,
+                                         closing, drain)
+error during the sweep                   ``errors`` segments 1 and 4
+error in the gap state                   ``errors`` segments 1, 2 and 7
+switch with words in the gap             ``switch`` (a frame start is the first
+                                         word offered during the switch)
+each reset alone, both together          ``reset_core``, ``reset_clock``,
+                                         ``reset_both``, with flags in both sets
+consecutive periods, clean period        ``errors`` (0xA, 0xC, 0x1, then 0);
+                                         ``frames``, ``sweep``
+=======================================  ======================================
+
+On the patched RTL all twelve runs pass, lines and branches are 100% covered,
+and the mutants score 90% overall and 90% in control (27 of 30, 18 of 20).
+The one mutant drawn in the new flag logic (bit 1 of the reported flags'
+load) is caught. The survivors are release 1.0's. Eleven hand mutants of the
+new logic were also caught, among them an unreset gathering or reported set,
+a report that leaves out the start word's own flags, an ignored or dropped
+start taken as obeyed, and a report one cycle late. The switch run first
+missed the dropped start taken as obeyed, since the words offered during a
+switch that reach the input register were all window packets, so the first
+of them is now a frame start.
+
+The patched bench fails seven runs on release 1.0's RTL (``errors``,
+``frames``, ``reset_core``, ``reset_clock``, ``reset_both``, ``switch``,
+``sweep``). The other five raise no error, so they pass on both. The copy's
+model tests run 109 tests.

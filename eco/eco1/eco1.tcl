@@ -1,0 +1,517 @@
+source [file dirname [info script]]/../../flow/setup.tcl
+source $root/flow/settings.tcl
+source $root/flow/eco_util.tcl
+
+# ECO 1: ERROR FLAGS REPORTED PER FRAME
+# The release's four error flags are sticky. The change keeps them as the
+# reported set and adds a gathering set beside them: each released flag
+# register takes the gathered flags at an obeyed frame start and holds them
+# otherwise, and four new scan flops gather the flags of the current period.
+# The release's next-state gates of each flag already compute the gathered
+# value with reset, so they stay, read the new register in place of the old
+# one, and feed both the hold multiplexer and the new register's clear gate.
+# The obeyed-frame-start gates are copied from the netlist synthesized from
+# the changed RTL (eco/eco1/obeyed_cone.py), so that they read the frame
+# state in the encoding that synthesis gave it.
+set out $::env(ECO_OUT)
+set cone_file $::env(ECO_CONE)
+set chain_file $::env(ECO_CHAINS)
+file mkdir $out/reports
+read_design 6_final
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set record [open $out/eco1_changes.txt w]
+
+proc note {text} {
+    global record
+    puts $record $text
+    utl::info FLW 300 $text
+}
+
+proc plain {name} {
+    return [regsub {\$_\w+_$} [string map {\\ {}} $name] {}]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_register {inst} {
+    return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+# REGISTERS BY NAME
+# Register names keep their RTL path through synthesis and the flow.
+foreach inst [$block getInsts] {
+    if {[is_register $inst]} {
+        set register([plain [$inst getName]]) $inst
+    }
+}
+
+# REPORTED FLAGS
+# The register that drives each stat_error port, through the port buffers.
+for {set bit 0} {$bit < 4} {incr bit} {
+    set port [$block findBTerm "stat_error\[$bit\]"]
+    set net [$port getNet]
+    set path {}
+    while {1} {
+        set iterm [driver_of $net]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 301 "stat_error\[$bit\] has no driving cell"
+        }
+        set inst [$iterm getInst]
+        lappend path $inst
+        if {[is_register $inst]} break
+        if {![is_buffer $inst]} {
+            utl::error FLW 302 "stat_error\[$bit\] is driven through [$inst getName], which is no buffer"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    if {[plain [$inst getName]] ne "u_input_stage.stat_error\[$bit\]"} {
+        utl::error FLW 303 "stat_error\[$bit\] leaves [$inst getName], not the released flag register"
+    }
+    set flag($bit) $inst
+    set port_path($bit) $path
+    note "flag $bit: [$inst getName] ([[$inst getMaster] getName]) drives stat_error\[$bit\] through [expr {[llength $path] - 1}] port buffers"
+}
+
+# Combinational fan-in of a pin, up to registers and ports.
+proc fanin_cone {iterm} {
+    set cone [dict create]
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[dict exists $cone [$inst getName]] || [is_register $inst]} continue
+        dict set cone [$inst getName] 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend nets [$input getNet]
+            }
+        }
+    }
+    return $cone
+}
+
+# GATHERING LOADS
+# Each load of a released flag's output is its own next-state gates, the
+# port path or the next scan flop. The next-state loads move to the new
+# gathering register; anything else stops the ECO.
+for {set bit 0} {$bit < 4} {incr bit} {
+    set inst $flag($bit)
+    set cone [fanin_cone [$inst findITerm D]]
+    set on_port [lmap cell $port_path($bit) {$cell getName}]
+    set feedback($bit) {}
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[dict exists $cone [$load getName]]} {
+                if {[lsearch -exact $on_port [$load getName]] >= 0} {
+                    utl::error FLW 304 "[$load getName] feeds both stat_error\[$bit\] and the flag's own next state"
+                }
+                lappend feedback($bit) $iterm
+            } elseif {[lsearch -exact $on_port [$load getName]] >= 0} {
+                lappend nets [[$load findITerm X] getNet]
+            } elseif {$pin ne "SCD"} {
+                utl::error FLW 305 "[$load getName]/$pin reads flag $bit outside its next state, port and chain"
+            }
+        }
+    }
+    if {![llength $feedback($bit)]} {
+        utl::error FLW 306 "flag $bit: no load of its output lies in its own next-state gates"
+    }
+    set gathered($bit) [[$inst findITerm D] getNet]
+    note "flag $bit: next state on net [$gathered($bit) getName]; [llength $feedback($bit)] next-state loads of the output: [lmap iterm $feedback($bit) {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
+}
+
+# RESET
+# The synchronizer's output, reset_n, and its buffers; the new select gate
+# takes the one whose driver is nearest.
+set sync $register(u_core_reset_sync.u_release_sync.data_out)
+set reset_nets [list [[$sync findITerm Q] getNet]]
+set todo $reset_nets
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $load]} {
+            set next [[$load findITerm X] getNet]
+            lappend reset_nets $next
+            lappend todo $next
+        }
+    }
+}
+note "reset: [llength $reset_nets] nets carry reset_n from [$sync getName] through buffers"
+
+# NEW CELLS
+set new_cells {}
+set new_nets {}
+proc new_net {name} {
+    global block new_nets
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 307 "net $name exists"
+    }
+    lappend new_nets $net
+    return $net
+}
+
+proc new_cell {master_name name} {
+    global block new_cells
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 308 "no cell $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 309 "instance $name exists"
+    }
+    lappend new_cells $inst
+    return $inst
+}
+
+# Nets whose pins change lose their wires and are routed again.
+set touched [dict create]
+proc touch {net} {
+    global touched
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        utl::error FLW 310 "[$net getName] carries the clock trunk rule, and the ECO keeps its wires"
+    }
+    dict set touched [$net getName] $net
+}
+
+proc attach {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+global_route -start_incremental
+
+# OBEYED FRAME START
+set cone [open $cone_file]
+set lines [split [read $cone] \n]
+close $cone
+set gate_count 0
+foreach line $lines {
+    if {[regexp {^polarity (low|high) (\S+)$} $line -> polarity obeyed_name]} continue
+    if {![regexp {^gate (\S+) (\S+)=(\S+) (.*)$} $line -> master output_pin output_name inputs]} {
+        if {[string trim $line] ne "" && ![string match "#*" $line]} {
+            utl::error FLW 311 "unread line in $cone_file: $line"
+        }
+        continue
+    }
+    set inst [new_cell $master eco1_obeyed_$gate_count]
+    incr gate_count
+    if {[set net [$block findNet $output_name]] eq "NULL"} {
+        set net [new_net $output_name]
+    }
+    attach $inst $output_pin $net
+    foreach connection $inputs {
+        regexp {^(\w+)=(register|net):(.*)$} $connection -> pin kind name
+        if {$kind eq "register"} {
+            if {![info exists register($name)]} {
+                utl::error FLW 312 "the layout has no register $name"
+            }
+            set net [[$register($name) findITerm Q] getNet]
+        } elseif {[set net [$block findNet $name]] eq "NULL"} {
+            set net [new_net $name]
+        }
+        attach $inst $pin $net
+    }
+}
+if {![info exists polarity] || [set obeyed [$block findNet $obeyed_name]] eq "NULL"} {
+    utl::error FLW 313 "$cone_file names no obeyed-frame-start net"
+}
+note "obeyed frame start: $gate_count gates copied from the synthesized change, net $obeyed_name active $polarity"
+
+# Select: an obeyed frame start or the reset, nearest reset_n buffer.
+set flag_centre {0 0}
+for {set bit 0} {$bit < 4} {incr bit} {
+    lassign [centre $flag($bit)] x y
+    set flag_centre [list [expr {[lindex $flag_centre 0] + $x / 4}] [expr {[lindex $flag_centre 1] + $y / 4}]]
+}
+set nearest ""
+foreach net $reset_nets {
+    lassign [centre [[driver_of $net] getInst]] x y
+    set distance [expr {abs($x - [lindex $flag_centre 0]) + abs($y - [lindex $flag_centre 1])}]
+    if {$nearest eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+    }
+}
+set select [new_net eco1_period_end]
+if {$polarity eq "low"} {
+    set gate [new_cell sky130_fd_sc_hd__nand2_2 eco1_period_end]
+    attach $gate A $obeyed
+} else {
+    set gate [new_cell sky130_fd_sc_hd__nand2b_2 eco1_period_end]
+    attach $gate A_N $obeyed
+}
+attach $gate B $nearest
+attach $gate Y $select
+note "period end: [$gate getName] ([[$gate getMaster] getName]) from $obeyed_name and reset_n net [$nearest getName], [format %.0f [expr {$best / double($dbu)}]] um from the flags"
+
+# FLAG REGISTERS
+for {set bit 0} {$bit < 4} {incr bit} {
+    set reported $flag($bit)
+    set gatherer [new_cell sky130_fd_sc_hd__sdfxtp_1 "u_input_stage.error_q\\\[$bit\\\]\$_SDFF_PP0_"]
+    set gather_q [new_net "u_input_stage.error_q\\\[$bit\\\]"]
+    attach $gatherer Q $gather_q
+    foreach iterm $feedback($bit) {
+        touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $gather_q
+    }
+
+    set hold [new_cell sky130_fd_sc_hd__mux2_1 eco1_report_hold_$bit]
+    set report_next [new_net eco1_report_next_$bit]
+    attach $hold A0 [[$reported findITerm Q] getNet]
+    attach $hold A1 $gathered($bit)
+    attach $hold S $select
+    attach $hold X $report_next
+    attach $reported D $report_next
+
+    set clear [new_cell sky130_fd_sc_hd__and2b_1 eco1_gather_clear_$bit]
+    set gather_next [new_net eco1_gather_next_$bit]
+    attach $clear A_N $select
+    attach $clear B $gathered($bit)
+    attach $clear X $gather_next
+    attach $gatherer D $gather_next
+
+    # Same leaf and scan enable as the flag it gathers for
+    attach $gatherer CLK [[$reported findITerm CLK] getNet]
+    attach $gatherer SCE [[$reported findITerm SCE] getNet]
+    set gatherers($bit) $gatherer
+    note "flag $bit: [$gatherer getName] gathers, clock [[[$reported findITerm CLK] getNet] getName], scan enable [[[$reported findITerm SCE] getNet] getName]"
+}
+
+# SCAN CHAIN
+# The four gathering flops join the chain of the nearest chain flop, right
+# after it. The record of chains is rewritten with them.
+set chain_text [open $chain_file]
+set chains {}
+foreach line [split [read $chain_text] \n] {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> index scan_in scan_out length]} {
+        lappend chains [list $index $scan_in $scan_out {}]
+    } elseif {[string trim $line] ne ""} {
+        lset chains end 3 [concat [lindex $chains end 3] [list [string trim $line]]]
+    }
+}
+close $chain_text
+set best ""
+foreach chain $chains {
+    set flops [lindex $chain 3]
+    for {set position 0} {$position < [llength $flops] - 1} {incr position} {
+        set inst [$block findInst [lindex $flops $position]]
+        if {$inst eq "NULL"} {
+            set escaped [string map {[ \\[ ] \\]} [lindex $flops $position]]
+            set inst [$block findInst $escaped]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 314 "the chain record names [lindex $flops $position], which is not in the layout"
+        }
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - [lindex $flag_centre 0]) + abs($y - [lindex $flag_centre 1])}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set host [list [lindex $chain 0] $position $inst]
+        }
+    }
+}
+lassign $host chain_index position host_inst
+set flops [lindex $chains $chain_index 3]
+set next_name [string map {[ \\[ ] \\]} [lindex $flops [expr {$position + 1}]]]
+set next_inst [$block findInst $next_name]
+set next_scd [$next_inst findITerm SCD]
+set shift_in [$next_scd getNet]
+touch $shift_in
+$next_scd disconnect
+set previous $shift_in
+for {set bit 0} {$bit < 4} {incr bit} {
+    attach $gatherers($bit) SCD $previous
+    set previous [[$gatherers($bit) findITerm Q] getNet]
+}
+attach $next_inst SCD $previous
+lset chains $chain_index 3 [linsert $flops [expr {$position + 1}] {*}[lmap bit {0 1 2 3} {string map {\\ {}} [$gatherers($bit) getName]}]]
+set chain_out [open $out/7_scan_chains.txt w]
+foreach chain $chains {
+    lassign $chain index scan_in scan_out flops
+    puts $chain_out "chain $index $scan_in $scan_out [llength $flops]"
+    foreach flop $flops {
+        puts $chain_out $flop
+    }
+}
+close $chain_out
+note "scan: chain $chain_index takes the gathering flops after [$host_inst getName] (position [expr {$position + 1}]), [format %.0f [expr {$best / double($dbu)}]] um from the flags, before [$next_inst getName]"
+
+# PLACEMENT
+# Each new cell goes to the free run of filler cells nearest the pins it
+# connects, and only the fillers under it give way. Every other cell keeps
+# its place; the fillers are placed again around the new cells at the end.
+set runs {}
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend fillers [list $y $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+    }
+}
+set fillers [lsort -integer -index 0 [lsort -integer -index 1 $fillers]]
+foreach filler $fillers {
+    lassign $filler y x0 x1 inst
+    if {[llength $runs] && [lindex $runs end 0] == $y && [lindex $runs end 2] == $x0} {
+        lset runs end 2 $x1
+        lset runs end 3 [concat [lindex $runs end 3] [list $inst]]
+    } else {
+        lappend runs [list $y $x0 $x1 [list $inst] [$inst getOrient]]
+    }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set removed_fillers {}
+proc place_cell {inst} {
+    global runs site_width removed_fillers flag_centre
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE" || [llength [$net getITerms]] > 40} continue
+            lassign [centre $cell] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs]} {
+        set tx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set ty [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    } else {
+        lassign $flag_centre tx ty
+    }
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set index 0
+    foreach run $runs {
+        lassign $run y x0 x1
+        if {$x1 - $x0 >= $width} {
+            set x [expr {min(max($tx - $width / 2, $x0), $x1 - $width)}]
+            set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+            set distance [expr {abs($x + $width / 2 - $tx) + abs($y - $ty)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $index $x]
+            }
+        }
+        incr index
+    }
+    if {$best eq ""} {
+        utl::error FLW 315 "no free run of fillers takes [$inst getName]"
+    }
+    lassign $best distance index x
+    lassign [lindex $runs $index] y x0 x1 inst_list orient
+    set kept {}
+    foreach filler $inst_list {
+        lassign [$filler getLocation] fx
+        set fx1 [expr {$fx + [[$filler getMaster] getWidth]}]
+        if {$fx1 > $x && $fx < $x + $width} {
+            lappend removed_fillers [$filler getName]
+            odb::dbInst_destroy $filler
+        } else {
+            lappend kept $filler
+        }
+    }
+    # The run splits in two around the cell
+    set left [list $y $x0 $x {} $orient]
+    set right [list $y [expr {$x + $width}] $x1 {} $orient]
+    foreach filler $kept {
+        lassign [$filler getLocation] fx
+        if {$fx < $x} {
+            lset left 3 [concat [lindex $left 3] [list $filler]]
+        } else {
+            lset right 3 [concat [lindex $right 3] [list $filler]]
+        }
+    }
+    # A part keeps only the stretch that its fillers cover
+    set runs [lreplace $runs $index $index]
+    foreach part [list $left $right] {
+        if {[llength [lindex $part 3]]} {
+            set first [lindex $part 3 0]
+            set last [lindex $part 3 end]
+            lset part 1 [lindex [$first getLocation] 0]
+            lset part 2 [expr {[lindex [$last getLocation] 0] + [[$last getMaster] getWidth]}]
+            lappend runs $part
+        }
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return [list $x $y $distance]
+}
+
+foreach inst $new_cells {
+    lassign [place_cell $inst] x y distance
+    note [format "placed %s (%s) at (%.2f, %.2f) um, %.1f um from its pins' centre" [$inst getName] \
+        [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}]]
+}
+note "[llength $removed_fillers] fillers gave way: $removed_fillers"
+global_connect
+check_placement -verbose
+
+# ROUTE
+# Only the nets whose pins changed, and the new ones, lose their wires. The
+# clock trunk and band nets are never among them.
+foreach net $new_nets {
+    touch $net
+}
+foreach name [lsort [dict keys $touched]] {
+    set wire [[dict get $touched $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+note "[dict size $touched] nets routed: [lsort [dict keys $touched]]"
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -output_drc $out/reports/eco1_drc.rpt -verbose 1
+eco_require_clean_route $out/reports/eco1_drc.rpt
+
+# ANTENNAS AND FILL
+set antenna_report $out/reports/eco1_antennas.rpt
+set left [check_antennas -report_file $antenna_report]
+note "$left antenna nets over the ratio after the route"
+if {$left > 0} {
+    utl::error FLW 316 "the ECO's nets break the antenna ratio: see $antenna_report"
+}
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+note "[llength $new_cells] cells added: [lmap inst $new_cells {$inst getName}]"
+close $record
+
+write_db $out/eco1_route.odb
