@@ -267,10 +267,10 @@ foreach net $reset_nets {
 }
 set select [new_net eco1_period_end]
 if {$polarity eq "low"} {
-    set gate [new_cell sky130_fd_sc_hd__nand2_2 eco1_period_end]
+    set gate [new_cell sky130_fd_sc_hd__nand2_2 eco1_period_select]
     attach $gate A $obeyed
 } else {
-    set gate [new_cell sky130_fd_sc_hd__nand2b_2 eco1_period_end]
+    set gate [new_cell sky130_fd_sc_hd__nand2b_2 eco1_period_select]
     attach $gate A_N $obeyed
 }
 attach $gate B $nearest
