@@ -236,7 +236,12 @@ own-scripts:
 	( python3 tests/switch/run_switch.py && python3 tests/reset4state/run_reset4state.py ) \
 		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
 
-# LAYOUT PICTURE
-# The routed block as cell and SRAM outlines with its signal wires, for the README.
-picture: $(BUILD)/6_final.odb
+# LAYOUT PICTURES
+# The routed block of release 1.0 as cell and SRAM outlines with its signal
+# wires, and, for the README, the released block's floorplan: SRAM rows and
+# standard cells shaded by unit, without routing.
+PICTURE_DEF = $(ECO1_BUILD)/6_final.def
+picture: $(BUILD)/6_final.odb $(ECO1_BUILD)/6_final.odb
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(BUILD)/6_final.def -rd routed=1 -rd image=runs/layout_routed.png
+	$(PYTHON) scripts/floorplan_image.py $(PICTURE_DEF) runs/layout_floorplan.png $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+		$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(MACROS)/$(SRAM).lef
