@@ -13,21 +13,31 @@ CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 .PHONY: eco1-source eco1 eco1-gds eco1-signoff eco1-own-checks eco1-views eco1-views-stage eco1-both-ways
 
 # PATCHED COPY
-# Every file of the tree but the build folder, with the patch applied. The
-# copy's own build folder is kept, so its content stamps spare the synthesis
-# when nothing it reads has changed. design.json names the copy's files from
-# the project's root, and its bench runs read their cases from the copy.
-eco1-source:
+# The tracked files of the tree, with the patch applied. The copy is made
+# again when a file's content changes, and its own build folder is kept, so
+# that its content stamps spare the synthesis when nothing it reads has
+# changed. design.json names the copy's files from the project's root.
+ECO1_TREE = $(shell git ls-files)
+
+$(ECO1_STAMPS)/source: FORCE
+	@$(STAMP) $@ $(ECO1_TREE)
+
+$(ECO1_SRC)/copied: $(ECO1_STAMPS)/source
 	rm -rf $(ECO1_SRC).new
 	mkdir -p $(ECO1_SRC).new
-	tar --exclude=./build --exclude=./.git -cf - . | tar -C $(ECO1_SRC).new -xf -
+	git ls-files -z | tar --null -T - -cf - | tar -C $(ECO1_SRC).new -xf -
 	patch -p1 -s -d $(ECO1_SRC).new < $(ECO1_PATCH)
 	if [ -d $(ECO1_SRC)/build ]; then mv $(ECO1_SRC)/build $(ECO1_SRC).new/build; fi
 	rm -rf $(ECO1_SRC)
 	mv $(ECO1_SRC).new $(ECO1_SRC)
-	$(PYTHON) eco/eco1/design_json.py $(ECO1_SRC) $(ECO1)/design.json
+	touch $@
 
-$(ECO1_SYNTH): eco1-source
+$(ECO1)/design.json: $(ECO1_SRC)/copied eco/eco1/design_json.py
+	$(PYTHON) eco/eco1/design_json.py $(ECO1_SRC) $@
+
+eco1-source: $(ECO1)/design.json
+
+$(ECO1_SYNTH): $(ECO1_SRC)/copied
 	$(MAKE) --no-print-directory -C $(ECO1_SRC) synth
 
 # OBEYED-FRAME-START GATES

@@ -18,6 +18,8 @@ set cone_file $::env(ECO_CONE)
 set chain_file $::env(ECO_CHAINS)
 file mkdir $out/reports
 read_design 6_final
+# Reports of the shared ECO steps go to the ECO's own folder
+set build $out
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -502,11 +504,24 @@ detailed_route -droute_end_iter 64 -output_drc $out/reports/eco1_drc.rpt -verbos
 eco_require_clean_route $out/reports/eco1_drc.rpt
 
 # ANTENNAS AND FILL
+# Diodes need free sites, so a repair takes every filler out and locks
+# every cell but the new ones; the fillers are placed again afterwards.
 set antenna_report $out/reports/eco1_antennas.rpt
 set left [check_antennas -report_file $antenna_report]
 note "$left antenna nets over the ratio after the route"
 if {$left > 0} {
-    utl::error FLW 316 "the ECO's nets break the antenna ratio: see $antenna_report"
+    remove_fillers
+    set locked [eco_lock_placed]
+    foreach inst $new_cells {
+        $inst setPlacementStatus PLACED
+    }
+    set left [eco_repair_antennas eco1 3 10]
+    eco_unlock $locked
+    eco_require_clean_route $out/reports/eco1_drc.rpt
+    note "$left antenna nets over the ratio after the repair"
+    if {$left > 0} {
+        utl::error FLW 316 "the ECO's nets break the antenna ratio: see $antenna_report"
+    }
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
