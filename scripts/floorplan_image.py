@@ -44,14 +44,17 @@ with open(def_file) as lines:
             cells[tokens[1]] = (tokens[2], int(tokens[at + 1]), int(tokens[at + 2]), tokens[at + 4])
         elif section == "NETS":
             if tokens[0] == "-":
-                pins = []
-                nets.append(["SIGNAL", pins])
+                nets.append(["SIGNAL", []])
+                connecting = True
                 tokens = tokens[2:]
+
+            # Connections end at the net's first "+", because wrapped wire points also start a line with a parenthesis.
+            if connecting:
+                end = next((i for i, token in enumerate(tokens) if token in ("+", ";")), len(tokens))
+                nets[-1][1].extend(tokens[i + 1] for i in range(0, end, 4) if tokens[i + 1] != "PIN")
+                connecting = end == len(tokens)
             if "USE" in tokens:
                 nets[-1][0] = tokens[tokens.index("USE") + 1]
-            if tokens[:1] == ["("]:
-                pins.extend(tokens[i + 1] for i in range(0, len(tokens) - 3, 4)
-                            if tokens[i] == "(" and tokens[i + 1] != "PIN")
 
 # UNITS
 legend = [(f"lane {lane}", color) for lane, color in enumerate(
