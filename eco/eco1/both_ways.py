@@ -14,8 +14,8 @@ import sys
 from pathlib import Path
 
 
-def crossed(config, build, out):
-    command = ["signoff", "run", config, "--only", "gatesim", "-D", f"build={build}", "--out", str(out), "-j", "8"]
+def crossed(config, build, out, jobs):
+    command = ["signoff", "run", config, "--only", "gatesim", "-D", f"build={build}", "--out", str(out), "-j", str(jobs)]
     print("both_ways:", " ".join(command), flush=True)
     subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
     report = out / "report.json"
@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--release-build", default="build/flow")
     parser.add_argument("--eco-build", default="build/eco1/flow")
     parser.add_argument("--work", type=Path, default=Path("build/eco1/both_ways"))
+    parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
 
     # Release 1.0's configuration reads both netlists from one folder: its
@@ -51,7 +52,7 @@ def main():
     faults = []
     for label, config, build in (("patched bench on release 1.0's layout", args.eco_config, args.release_build),
                                  ("release 1.0's bench on the ECO's layout", args.release_config, crossing)):
-        synth, final = crossed(config, build, args.work / label.split()[0])
+        synth, final = crossed(config, build, args.work / label.split()[0], args.jobs)
         failed_synth = [name for name, item in synth.items() if item["status"] != "pass"]
         failed_final = [name.removeprefix("final/") for name, item in final.items() if item["status"] != "pass"]
         print(f"{label}: {len(synth) - len(failed_synth)} of {len(synth)} runs pass on its own synthesized netlist, "
