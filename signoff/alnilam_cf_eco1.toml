@@ -2,10 +2,11 @@ include = "signoff/alnilam_cf_eco1.limits.toml"
 design = "build/eco1/design.json"
 patience = 4
 
-# The ECO's build folder; make eco1-source writes the patched copy and its
-# design.json, and make eco1 the layout
+# The ECO's build folder and release 1.0's; make eco1-source writes the
+# patched copy and its design.json, and make eco1 the layout
 [vars]
 build = "build/eco1/flow"
+release = "build/flow"
 
 [files]
 synth = "build/eco1/src/build/flow/1_synth.v"
@@ -16,7 +17,7 @@ gds = "$build/6_final.gds"
 # Release 1.0's final layout is the start. The clock tree is not kept,
 # since the change adds four sinks to the input stage's leaves.
 [frozen]
-start = "build/flow/6_final.odb"
+start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO 1 adds the error flags' gathering registers and their gates in free sites of the released layout, and moves nothing"
 

@@ -1,6 +1,5 @@
 source [file dirname [info script]]/../../flow/setup.tcl
 source $root/flow/settings.tcl
-source $root/flow/eco_util.tcl
 
 # ECO 1: ERROR FLAGS REPORTED PER FRAME
 # The release's four error flags are sticky. The change keeps them as the
@@ -18,8 +17,6 @@ set cone_file $::env(ECO_CONE)
 set chain_file $::env(ECO_CHAINS)
 file mkdir $out/reports
 read_design 6_final
-# Reports of the shared ECO steps go to the ECO's own folder
-set build $out
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -114,8 +111,9 @@ proc fanin_cone {iterm} {
 
 # GATHERING LOADS
 # Each load of a released flag's output is its own next-state gates, the
-# port path or the next scan flop. The next-state loads move to the new
-# gathering register; anything else stops the ECO.
+# port path, the next scan flop or an antenna diode. The next-state loads
+# move to the new gathering register, diodes stay with the wire they
+# guard, and anything else stops the ECO.
 for {set bit 0} {$bit < 4} {incr bit} {
     set inst $flag($bit)
     set cone [fanin_cone [$inst findITerm D]]
@@ -128,6 +126,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
             if {![$iterm isInputSignal]} continue
             set load [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
+            if {[string match sky130_fd_sc_hd__diode_* [[$load getMaster] getName]]} continue
             if {[dict exists $cone [$load getName]]} {
                 if {[lsearch -exact $on_port [$load getName]] >= 0} {
                     utl::error FLW 304 "[$load getName] feeds both stat_error\[$bit\] and the flag's own next state"
@@ -212,8 +211,6 @@ proc attach {inst pin net} {
     $iterm connect $net
     touch $net
 }
-
-global_route -start_incremental
 
 # OBEYED FRAME START
 set cone [open $cone_file]
@@ -488,7 +485,10 @@ check_placement -verbose
 
 # ROUTE
 # Only the nets whose pins changed, and the new ones, lose their wires. The
-# clock trunk and band nets are never among them.
+# clock trunk and band nets are never among them. They are routed in a
+# session of their own (eco/eco1/route.tcl), in which every other net is
+# held as special wiring, since the router rips up and reroutes neighbours
+# of a regular net freely.
 foreach net $new_nets {
     touch $net
 }
@@ -498,35 +498,15 @@ foreach name [lsort [dict keys $touched]] {
         odb::dbWire_destroy $wire
     }
 }
-note "[dict size $touched] nets routed: [lsort [dict keys $touched]]"
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -output_drc $out/reports/eco1_drc.rpt -verbose 1
-eco_require_clean_route $out/reports/eco1_drc.rpt
-
-# ANTENNAS AND FILL
-# Diodes need free sites, so a repair takes every filler out and locks
-# every cell but the new ones; the fillers are placed again afterwards.
-set antenna_report $out/reports/eco1_antennas.rpt
-set left [check_antennas -report_file $antenna_report]
-note "$left antenna nets over the ratio after the route"
-if {$left > 0} {
-    remove_fillers
-    set locked [eco_lock_placed]
-    foreach inst $new_cells {
-        $inst setPlacementStatus PLACED
-    }
-    set left [eco_repair_antennas eco1 3 10]
-    eco_unlock $locked
-    eco_require_clean_route $out/reports/eco1_drc.rpt
-    note "$left antenna nets over the ratio after the repair"
-    if {$left > 0} {
-        utl::error FLW 316 "the ECO's nets break the antenna ratio: see $antenna_report"
-    }
-}
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
+note "[dict size $touched] nets to route: [lsort [dict keys $touched]]"
 note "[llength $new_cells] cells added: [lmap inst $new_cells {$inst getName}]"
 close $record
 
-write_db $out/eco1_route.odb
+set touched_file [open $out/eco1_touched.txt w]
+puts $touched_file [join [lsort [dict keys $touched]] \n]
+close $touched_file
+set cells_file [open $out/eco1_cells.txt w]
+puts $cells_file [join [lmap inst $new_cells {$inst getName}] \n]
+close $cells_file
+write_db $out/eco1_placed.odb
+write_def $out/eco1_placed.def
