@@ -174,3 +174,12 @@ The patched bench fails seven runs on release 1.0's RTL (``errors``,
 ``frames``, ``reset_core``, ``reset_clock``, ``reset_both``, ``switch``,
 ``sweep``). The other five raise no error, so they pass on both. The copy's
 model tests run 109 tests.
+
+Each release's bench on the other's layout is the own check
+``eco/eco1/both_ways.py`` (``make eco1-both-ways``), which runs sign-off's
+gate-level check of each configuration with the other's final netlist. It
+has so far run only on the stand-ins of run record "ECO 1 on a stand-in of
+the released layout": the patched bench failed 7 of its 12 runs on the
+release netlist and release 1.0's bench 5 of 12 on the edited one, each
+passing every run on its own synthesized netlist. Given the release netlist
+for both, the check failed, as it must.

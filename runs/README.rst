@@ -258,3 +258,11 @@ the first synthesis.
      - 65 (first route)
      - 0 (router and deck)
      - 423,431 (sign-off cell area)
+   * - `r25 <r25_eco1_stand_in.rst>`_ ECO 1 on stand-ins of the released layout
+     - edit proved (equiv, rtl, gatesim); route not clean
+     - not read
+     -
+     -
+     -
+     - not run
+     - 25 cells added

@@ -21,7 +21,10 @@ start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO 1 adds the error flags' gathering registers and their gates in free sites of the released layout, and moves nothing"
 
-# The change's own counts, from its run record
+# The change's own counts (runs/r25): 12 gates of the obeyed frame start,
+# the period-end gate, and a gathering flop, hold multiplexer and clear gate
+# for each of the four flags; 52 nets whose pins change or that are new.
+# Fillers are not cells here, so the 47 that give way are not counted.
 [[goal]]
 figure = "cells_added"
 max = 25
@@ -36,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 52
 
 # MODES
 [[mode]]

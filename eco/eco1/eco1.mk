@@ -51,25 +51,18 @@ $(ECO1_BUILD)/obeyed_cone.txt: $(ECO1_STAMPS)/cone
 $(BUILD)/7_scan_chains.txt: $(BUILD)/7_scan.odb ;
 
 # ECO ON THE RELEASED LAYOUT
-# Read from release 1.0's final database and chain record. The edit and
-# placement, the route of the changed nets with every other net held, the
-# splice of those routes and the fill are one stage; the release's final
-# stage then writes the ECO's database, DEF and netlist.
-ECO1_SCRIPTS = eco/eco1/eco1.tcl eco/eco1/route.tcl eco/eco1/splice.py eco/eco1/finish.tcl
-ECO1_INPUTS = $(BUILD)/6_final.odb $(BUILD)/7_scan_chains.txt $(ECO1_BUILD)/obeyed_cone.txt $(ECO1_SCRIPTS) \
+# Read from release 1.0's final database and chain record; the release's
+# final stage then writes the ECO's database, DEF and netlist.
+ECO1_INPUTS = $(BUILD)/6_final.odb $(BUILD)/7_scan_chains.txt $(ECO1_BUILD)/obeyed_cone.txt eco/eco1/eco1.tcl flow/eco_util.tcl \
 	$(FLOW_TCL) $(MACRO_VIEWS)
-ECO1_ENV = ECO_OUT=$(ECO1_BUILD) ECO_CONE=$(ECO1_BUILD)/obeyed_cone.txt ECO_CHAINS=$(BUILD)/7_scan_chains.txt
 
 $(ECO1_STAMPS)/eco1: $(ECO1_INPUTS) FORCE
 	@$(STAMP) $@ $(ECO1_INPUTS)
 
 $(ECO1_BUILD)/eco1_route.odb: $(ECO1_STAMPS)/eco1
 	mkdir -p $(ECO1_BUILD)/logs
-	$(ECO1_ENV) $(RUN) eco/eco1/eco1.tcl 2>&1 | tee $(ECO1_BUILD)/logs/eco1.log
-	$(ECO1_ENV) $(RUN) eco/eco1/route.tcl 2>&1 | tee $(ECO1_BUILD)/logs/eco1_route.log
-	$(PYTHON) eco/eco1/splice.py $(ECO1_BUILD)/eco1_placed.def $(ECO1_BUILD)/eco1_scratch.def $(ECO1_BUILD)/eco1_routed.txt \
-		$(ECO1_BUILD)/eco1_routed.def
-	$(ECO1_ENV) $(RUN) eco/eco1/finish.tcl 2>&1 | tee $(ECO1_BUILD)/logs/eco1_finish.log
+	ECO_OUT=$(ECO1_BUILD) ECO_CONE=$(ECO1_BUILD)/obeyed_cone.txt ECO_CHAINS=$(BUILD)/7_scan_chains.txt \
+		$(RUN) eco/eco1/eco1.tcl 2>&1 | tee $(ECO1_BUILD)/logs/eco1.log
 
 $(ECO1_STAMPS)/final: $(ECO1_BUILD)/eco1_route.odb flow/final.tcl $(FLOW_TCL) $(MACRO_VIEWS) FORCE
 	@$(STAMP) $@ $(ECO1_BUILD)/eco1_route.odb flow/final.tcl $(FLOW_TCL) $(MACRO_VIEWS)

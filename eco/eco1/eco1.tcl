@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../../flow/setup.tcl
 source $root/flow/settings.tcl
+source $root/flow/eco_util.tcl
 
 # ECO 1: ERROR FLAGS REPORTED PER FRAME
 # The release's four error flags are sticky. The change keeps them as the
@@ -17,6 +18,8 @@ set cone_file $::env(ECO_CONE)
 set chain_file $::env(ECO_CHAINS)
 file mkdir $out/reports
 read_design 6_final
+# Reports of the shared ECO steps go to the ECO's own folder
+set build $out
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -211,6 +214,8 @@ proc attach {inst pin net} {
     $iterm connect $net
     touch $net
 }
+
+global_route -start_incremental
 
 # OBEYED FRAME START
 set cone [open $cone_file]
@@ -485,10 +490,10 @@ check_placement -verbose
 
 # ROUTE
 # Only the nets whose pins changed, and the new ones, lose their wires. The
-# clock trunk and band nets are never among them. They are routed in a
-# session of their own (eco/eco1/route.tcl), in which every other net is
-# held as special wiring, since the router rips up and reroutes neighbours
-# of a regular net freely.
+# clock trunk and band nets are never among them. The router starts from
+# every other net's wires but may move neighbours to clear its violations,
+# as in the release's own late rounds; holding every other net as special
+# wiring left the router drawing the changed nets through them (runs/r25).
 foreach net $new_nets {
     touch $net
 }
@@ -498,15 +503,35 @@ foreach name [lsort [dict keys $touched]] {
         odb::dbWire_destroy $wire
     }
 }
-note "[dict size $touched] nets to route: [lsort [dict keys $touched]]"
+note "[dict size $touched] nets routed: [lsort [dict keys $touched]]"
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -output_drc $out/reports/eco1_drc.rpt -verbose 1
+eco_require_clean_route $out/reports/eco1_drc.rpt
+
+# ANTENNAS AND FILL
+# Diodes need free sites, so a repair takes every filler out and locks
+# every cell but the new ones; the fillers are placed again afterwards.
+set antenna_report $out/reports/eco1_antennas.rpt
+set left [check_antennas -report_file $antenna_report]
+note "$left antenna nets over the ratio after the route"
+if {$left > 0} {
+    remove_fillers
+    set locked [eco_lock_placed]
+    foreach inst $new_cells {
+        $inst setPlacementStatus PLACED
+    }
+    set left [eco_repair_antennas eco1 3 10]
+    eco_unlock $locked
+    eco_require_clean_route $out/reports/eco1_drc.rpt
+    note "$left antenna nets over the ratio after the repair"
+    if {$left > 0} {
+        utl::error FLW 316 "the ECO's nets break the antenna ratio: see $antenna_report"
+    }
+}
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
 note "[llength $new_cells] cells added: [lmap inst $new_cells {$inst getName}]"
 close $record
 
-set touched_file [open $out/eco1_touched.txt w]
-puts $touched_file [join [lsort [dict keys $touched]] \n]
-close $touched_file
-set cells_file [open $out/eco1_cells.txt w]
-puts $cells_file [join [lmap inst $new_cells {$inst getName}] \n]
-close $cells_file
-write_db $out/eco1_placed.odb
-write_def $out/eco1_placed.def
+write_db $out/eco1_route.odb

@@ -7,11 +7,34 @@ cluster's order from its background rate in the frame gap, and passes every
 completed group to the histogram engine exactly ten clk_core cycles after the
 event that completed it. It is one flat sky130hd block with eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` memories, built from SystemVerilog to GDS here, for 83.3 MHz at ss (1.60 V,
-100 C).
+100 C). ECO 1 changes its error flags on the signed-off layout, so that
+`stat_error` reports the flags of the last frame period.
 
-![Routed block of release 1.0](runs/layout_routed.png)
+![Floorplan of release 1.0: SRAM rows north and south, the eight lanes beside them, the input stage at the west edge, the threshold unit in the central band and the output stage at each lane's east end](runs/layout_floorplan.png)
+
+The picture shades the placed cells by unit and leaves the routing out. It
+was drawn from the placed database of release 1.0's rebuild (runs/r25);
+`make picture` draws it from the released block's final DEF, and the routed
+block is `runs/layout_routed.png`.
 
 ## Status
+
+ECO 1 is **not yet applied to the released layout**, and release 1.1 is not
+made. ECO 1 makes `stat_error` report the flags of the last frame period
+(interface note, section "Error flags"). Its RTL and test change is a patch
+(`eco/eco1/eco1.patch`) that `make eco1-source` applies to a copy of the
+tree, its script (`eco/eco1/eco1.tcl`) edits release 1.0's final database,
+and `signoff/alnilam_cf_eco1.toml` signs it off with the specification's
+limits for it, a `[frozen]` table with release 1.0's final layout as the
+start, and its own goals. On the patched RTL all twelve bench runs pass,
+coverage is 100% of lines and branches, and 27 of 30 mutants and 18 of 20 in
+control are caught. Release 1.0's final database was being rebuilt from an
+empty folder and had not reached its late ECO rounds' end, so the script was
+run on stand-ins from that build (runs/r25): on them the edited netlist was proved equal to
+the netlist synthesized from the changed RTL and to that RTL, the patched
+bench passed on it at gate level, and each release's bench failed on the
+other's netlist. Its route has not yet reached a clean, checked layout, and
+so no timing, layout or sign-off figure of ECO 1 exists yet.
 
 Release 1.0 is **signed off**. `make signoff` from an empty build folder,
 with the committed files of commit be55ed1 (every flow input is unchanged
@@ -89,6 +112,12 @@ repeaters in r24) are within both.
 
 ## Release
 
+Release 1.1, release 1.0's layout with ECO 1, is not made: ECO 1 has no
+routed, signed-off layout yet (Status). It will be made as 1.0 was, by
+`make signoff` from an empty build folder, which now signs off both
+configurations and runs the own checks on both, followed by
+`signoff run signoff/alnilam_cf_eco1.toml --release`.
+
 Release 1.0 is made from the layout of run r24.
 
 - **Commit of the figures**: be55ed1. Its committed files, in an empty build
@@ -136,20 +165,28 @@ CI runs coverage (`signoff --only coverage`) with the bench on every change.
 
 ## Use
 
-    make test          # what CI runs: sign-off function checks, model tests, flow through global placement
+    make test          # what CI runs: sign-off function checks, model tests, flow through global placement, ECO 1's bench
     make place         # synthesis, floorplan, power grid, taps, scan flops, placement and repair
     make gds           # scan chains, clock tree, routing, fill, seven ECO rounds, the final stage and the GDS
-    make signoff       # the whole sign-off run on the final layout, then the project's own checks
-    make own-checks    # only the own checks: clock insertion and skew, utilization, switch, scan shift, four-state reset
-    make picture       # runs/layout_routed.png from the final DEF
-    make views         # the hand-off views (LEF, SDC per mode, Liberty per mode and corner) into views/
+    make eco1-source   # the copy of the tree with ECO 1's patch, under build/eco1/src
+    make eco1          # ECO 1 on release 1.0's final database, its final stage and GDS
+    make signoff       # both layouts, then sign-off and the own checks of release 1.0, then of ECO 1
+    make own-checks    # only the own checks of release 1.0: insertion and skew, utilization, switch, scan shift, four-state reset
+    make eco1-own-checks  # the same for ECO 1, from the patched copy of the tree
+    make eco1-both-ways   # each release's bench on the other's final netlist, which must fail
+    make picture       # the floorplan picture and the routed picture from the final DEFs
+    make views         # the hand-off views of release 1.0 into views/, and ECO 1's models into views/eco1/
 
 Every result is rebuilt from committed files under `build/`. A stage is redone
-when the content of its inputs changes. A whole `make signoff` from an empty
-build took 3 h 37 min on 15 cores (8 threads a stage, the detailed router
-14; runs/r24): 28 minutes to the global route, the detailed route 62
-minutes, the seven ECO rounds 1 h 44 min, views 5 minutes, sign-off 11 and
-the own checks 7.
+when the content of its inputs changes. `make signoff` runs up to three
+layout stages side by side by itself (`LAYOUT_JOBS`), so that the two
+extractions of each late ECO round run together, and every stage pins its
+own thread count (8, the detailed router 14). The 3 h 37 min of r24 came
+from such a build with `make -j3 build/flow/6_final.gds` first, on a machine
+whose stages ran about 2.4 times faster than on the one of r25: there the
+rebuild from an empty folder, with the same settings, reached the fill stage
+after 3 h 36 min, where r24 took 1 h 30 min, and a whole `make signoff` would
+take about 8 h 40 min at that ratio, ECO 1 included.
 
 ## Tools
 
@@ -171,3 +208,4 @@ reader, Verilator 5, Icarus Verilog, the sky130A kit with `sky130_fd_sc_hd` and
 | `doc/` | plan, interface, integration notes, design review, verification |
 | `runs/` | the table of runs, their records and the layout pictures |
 | `views/` | the hand-off views that are committed: LEF abstract, SDC per mode, Liberty per mode and corner |
+| `eco/` | ECO 1: its RTL and test patch, its script on the released database and its make rules |
