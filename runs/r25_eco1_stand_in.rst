@@ -105,10 +105,14 @@ not kept.
 Open
 ----
 
-- No routed ECO database with a clean route, extraction, GDS, views or
-  sign-off run of ECO 1 exists yet. The whole-block route of the committed
-  script was started on the ``11_route`` stand-in and had not finished when
-  this record was written.
+- The committed script's whole-block route on the ``11_route`` stand-in
+  ended with no router violation after 13 passes (1,936, 979, 945, 419, 245,
+  223, 152, 76, 15, 15, 13, 13, 0; 34 minutes beside the release build's own
+  round). The antenna checker then counted 94 nets over the ratio, most of
+  them the stand-in's own: its first route precedes the release's two
+  antenna repairs, which left none. The script's repair of them was still
+  running when this record was written, so no routed ECO database,
+  extraction, GDS, views or sign-off run of ECO 1 exists yet.
 - The goals in the ECO's configuration are the change's own counts: 25
   cells added, none removed or moved, 52 nets rerouted. Nets that the router
   moves beyond the 52 will fail the last one, and are not counted yet.

@@ -33,8 +33,9 @@ empty folder and had not reached its late ECO rounds' end, so the script was
 run on stand-ins from that build (runs/r25): on them the edited netlist was proved equal to
 the netlist synthesized from the changed RTL and to that RTL, the patched
 bench passed on it at gate level, and each release's bench failed on the
-other's netlist. Its route has not yet reached a clean, checked layout, and
-so no timing, layout or sign-off figure of ECO 1 exists yet.
+other's netlist. Its whole-block route ended there with no router
+violation, but no finished and checked layout of the ECO exists yet, and so
+no timing, layout or sign-off figure of ECO 1.
 
 Release 1.0 is **signed off**. `make signoff` from an empty build folder,
 with the committed files of commit be55ed1 (every flow input is unchanged
