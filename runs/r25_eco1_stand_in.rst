@@ -2,9 +2,9 @@ ECO 1 on a stand-in of the released layout
 ==========================================
 
 ECO 1 (error flags reported per frame) is a script on release 1.0's final
-database. That database was being rebuilt from an empty folder in the same
-session and had reached the first late ECO round when the session ended, so
-the ECO was run on stand-ins made from the same build: the global route
+database. That database was being rebuilt from an empty folder at the same
+time and had reached the first late ECO round when this record was written,
+so the ECO was run on stand-ins made from the same build: the global route
 ``10_groute`` with fill, and the first detailed route ``11_route`` with fill
 (both copied outside the build folder). The stand-ins have the release's
 netlist, placement, clock tree and scan chains, but not its late repairs, so
