@@ -149,18 +149,22 @@ gds: $(BUILD)/6_final.gds
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks
 # of what it does not measure. Both run, and either failing fails the target.
-# The layouts are built first, with up to three stages side by side, so that
-# the two extractions of each late ECO round run together. Then release 1.0
-# is signed off and checked, and ECO 1 after it.
+# Up to three jobs run side by side, so that the two extractions of each late
+# ECO round run together and release 1.0 is signed off and checked while ECO 1
+# is applied to its layout. ECO 1 is signed off and checked last, so that the
+# two recorded runs never write runs/signoff.csv at the same time.
 LAYOUT_JOBS = 3
 
-.PHONY: signoff layouts
+.PHONY: signoff release-signoff layouts
 layouts:
 	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(BUILD)/6_final.gds views-stage eco1-views-stage
 
-signoff: layouts
+release-signoff: $(BUILD)/6_final.gds views-stage
 	status=0; signoff run signoff/alnilam_cf.toml -j $(THREADS) --record 2>&1 | tee build/signoff.log || status=1; \
-		$(MAKE) --no-print-directory own-checks || status=1; \
+		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+signoff:
+	status=0; $(MAKE) --no-print-directory -k -j$(LAYOUT_JOBS) release-signoff eco1-views-stage || status=1; \
 		$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
 
 include scripts/own_checks.mk

@@ -150,3 +150,8 @@ built = "$build/views/alnilam_cf_shift_ss_100C_1v60.lib"
 [[rebuilt]]
 committed = "views/eco1/alnilam_cf_shift_ff_n40C_1v95.lib"
 built = "$build/views/alnilam_cf_shift_ff_n40C_1v95.lib"
+
+# The port tables of the integration notes, from the ECO's own views
+[[rebuilt]]
+committed = "doc/integration_tables_eco1.rst"
+built = "$build/views/integration_tables.rst"

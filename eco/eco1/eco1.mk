@@ -10,7 +10,7 @@ ECO1_SYNTH = $(ECO1_SRC)/build/flow/1_synth.v
 ECO1_STAMPS = $(ECO1_BUILD)/stamps
 CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: eco1-source eco1 eco1-gds eco1-signoff eco1-own-checks eco1-views eco1-views-stage eco1-both-ways
+.PHONY: eco1-source eco1 eco1-gds eco1-signoff eco1-own-checks eco1-clock-wires eco1-views eco1-views-stage eco1-both-ways
 
 # PATCHED COPY
 # The tracked files of the tree, with the patch applied. The copy is made
@@ -108,7 +108,14 @@ eco1-views: eco1-views-stage
 # expectations, on the ECO's final views and chain record.
 eco1-signoff: eco1-views-stage $(ECO1_SYNTH)
 	status=0; signoff run signoff/alnilam_cf_eco1.toml -j $(THREADS) --record 2>&1 | tee $(ECO1)/signoff.log || status=1; \
-		$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+		$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+		$(MAKE) --no-print-directory eco1-clock-wires || status=1; exit $$status
+
+# The clock trunk and band nets keep release 1.0's wires, which sign-off's
+# frozen check does not compare net by net.
+eco1-clock-wires: $(ECO1_BUILD)/6_final.odb
+	$(OPENROAD) -python -no_splash -exit eco/eco1/clock_wires.py $(BUILD)/6_final.odb $(ECO1_BUILD)/6_final.odb 2>&1 \
+		| tee $(ECO1)/clock_wires.txt
 
 eco1-own-checks:
 	$(MAKE) --no-print-directory -C $(ECO1_SRC) own-checks BUILD=$(abspath $(ECO1_BUILD)) OWN=$(abspath $(ECO1)/own) \

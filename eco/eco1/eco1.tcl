@@ -215,6 +215,99 @@ proc attach {inst pin net} {
     touch $net
 }
 
+
+# HELD CLOCK WIRES
+# The router moves any regular net's wires to clear its violations, and
+# the clock trunk and band nets (the nets with the trunk rule) were among
+# those it moved. During the ECO's routes each of them is special wiring:
+# its wire is detached and a copy of its shapes stands as special wires,
+# which the router keeps and routes around. Afterwards the copy goes and the
+# original wire is attached again, so that those nets keep their wires
+# exactly.
+proc hold_clock_wires {} {
+    global block out
+    set held {}
+    # The path iterator leaves out the router's patches (RECT in DEF), so
+    # they are read from a DEF of the block.
+    write_def $out/eco1_held.def
+    set channel [open $out/eco1_held.def]
+    set def_text [read $channel]
+    close $channel
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            utl::error FLW 317 "[$net getName] carries the trunk rule and has no wire"
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        set boxes 0
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[set via [$shape getTechVia]] ne "NULL" || [set via [$shape getVia]] ne "NULL"} {
+                    lassign [$shape getViaXY] x y
+                    odb::dbSBox_create $special $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+                incr boxes
+            }
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set rect_ops 0
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_RECT} {
+                incr rect_ops
+            }
+        }
+        set name [$net getName]
+        set def_name [string map {[ \\[ ] \\]} $name]
+        set first [string first "\n    - $def_name " $def_text]
+        set last [string first ";\n" $def_text [expr {$first + 1}]]
+        if {$first < 0 || $last < 0} {
+            utl::error FLW 320 "$name has no statement in $out/eco1_held.def"
+        }
+        set statement [string range $def_text $first $last]
+        set patches [regexp -all -inline {(?:ROUTED|NEW) (\S+)(?: TAPER)? \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $statement]
+        if {[llength $patches] / 8 != $rect_ops} {
+            utl::error FLW 321 "$name: [expr {[llength $patches] / 8}] patches read from the DEF, $rect_ops in its wire"
+        }
+        foreach {all layer_name x y x1 y1 x2 y2} $patches {
+            set layer [[[ord::get_db] getTech] findLayer $layer_name]
+            odb::dbSBox_create $special $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+            incr boxes
+        }
+        $wire detach
+        # The release's global route left guides on these nets, and the
+        # detailed router stops on a special net with guides (DRT-0053).
+        $net clearGuides
+        $net setSpecial
+        lappend held [list $net $wire $special]
+        note "held [$net getName]: $boxes shapes as special wiring during the route"
+    }
+    if {![llength $held]} {
+        utl::error FLW 318 "no net carries the trunk rule"
+    }
+    return $held
+}
+
+proc release_clock_wires {held} {
+    foreach item $held {
+        lassign $item net wire special
+        odb::dbSWire_destroy $special
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            utl::error FLW 319 "[$net getName] was given a wire while it was held"
+        }
+        $wire attach $net
+    }
+}
+
 global_route -start_incremental
 
 # OBEYED FRAME START
@@ -490,10 +583,12 @@ check_placement -verbose
 
 # ROUTE
 # Only the nets whose pins changed, and the new ones, lose their wires. The
-# clock trunk and band nets are never among them. The router starts from
-# every other net's wires but may move neighbours to clear its violations,
-# as in the release's own late rounds; holding every other net as special
-# wiring left the router drawing the changed nets through them (runs/r25).
+# clock trunk and band nets are never among them, and they are held as
+# special wiring through the route and the antenna repair (HELD CLOCK
+# WIRES). The router starts from every other net's wires but may move
+# neighbours to clear its violations, as in the release's own late rounds;
+# holding every other net as special wiring left the router drawing the
+# changed nets through them (runs/r25).
 foreach net $new_nets {
     touch $net
 }
@@ -505,6 +600,7 @@ foreach name [lsort [dict keys $touched]] {
 }
 note "[dict size $touched] nets routed: [lsort [dict keys $touched]]"
 global_route -end_incremental
+set held [hold_clock_wires]
 detailed_route -droute_end_iter 64 -output_drc $out/reports/eco1_drc.rpt -verbose 1
 eco_require_clean_route $out/reports/eco1_drc.rpt
 
@@ -528,6 +624,7 @@ if {$left > 0} {
         utl::error FLW 316 "the ECO's nets break the antenna ratio: see $antenna_report"
     }
 }
+release_clock_wires $held
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
