@@ -223,3 +223,30 @@ written. The bench runs named here are those of the patched copy.
      - The ECO ends with the release's final stage unchanged: database and
        DEF first, then extraction in sessions of their own, then the GDS.
      - ``make eco1``; the ECO's DRC and LVS, not run yet
+   * - E7
+     - The detailed router moves any regular net to clear its violations,
+       stripped or not: on a stand-in of the released layout the ECO's
+       whole-block route left 1,193 nets with other wires, all six nets with
+       the trunk rule among them, whose wires set the insertion and hold
+       margins of E5.
+     - serious
+     - The ECO holds the six nets as special wiring through its route and
+       antenna repair (their guides cleared, since the router stops on a
+       special net with guides) and attaches their own wires again
+       afterwards. Other neighbours may still move, and the frozen check
+       counts them.
+     - own check ``make eco1-clock-wires`` (``eco/eco1/clock_wires.py``),
+       which failed on the unheld stand-in route and passed on the held one
+       (runs/r26)
+   * - E8
+     - The copied gates of the obeyed frame start read the frame-state and
+       input registers' outputs directly, each gate at the centre of its own
+       pins: the first layout of the change missed setup by 1.880 ns at ss,
+       through the chain of gates strung over 400 um, and by 0.431 ns into
+       lane 0, since ``offered_ready_q`` (``sdfxtp_1``) had gained a long
+       branch.
+     - serious
+     - Each register the gates read drives a tap buffer placed beside it,
+       the gates stand together around the taps' centre, and the two gates
+       that drive long wires take the ``_4`` size.
+     - the timing of the ECO's layout in its sign-off run (runs/r26)

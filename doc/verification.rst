@@ -175,6 +175,13 @@ The patched bench fails seven runs on release 1.0's RTL (``errors``,
 ``sweep``). The other five raise no error, so they pass on both. The copy's
 model tests run 109 tests.
 
+The clock trunk and band nets must keep release 1.0's wires through the
+ECO's route. ``eco/eco1/clock_wires.py`` (``make eco1-clock-wires``) decodes
+the wire of each net with the trunk rule in both final databases and
+compares them path by path; it failed on a stand-in route that did not
+hold those nets (0 of 6) and passed on the held one and on the ECO's first
+layout (6 of 6, run record "ECO 1 on release 1.0's final layout").
+
 Each release's bench on the other's layout is the own check
 ``eco/eco1/both_ways.py`` (``make eco1-both-ways``), which runs sign-off's
 gate-level check of each configuration with the other's final netlist. It

@@ -311,10 +311,34 @@ proc release_clock_wires {held} {
 global_route -start_incremental
 
 # OBEYED FRAME START
+# The gates read each register through a buffer of their own beside it
+# (a tap), so that the register's output gains one short branch and not a
+# wire to the gates: the first layout of the change, with the gates on the
+# registers' outputs directly, slowed offered_ready_q's paths into lane 0
+# by 0.4 ns (runs/r26).
+set taps [dict create]
+proc tap_net {name} {
+    global register taps
+    if {![info exists register($name)]} {
+        utl::error FLW 312 "the layout has no register $name"
+    }
+    if {![dict exists $taps $name]} {
+        set index [dict size $taps]
+        set tap [new_cell sky130_fd_sc_hd__buf_2 eco1_tap_$index]
+        set tap_output [new_net eco1_tap_net_$index]
+        attach $tap A [[$register($name) findITerm Q] getNet]
+        attach $tap X $tap_output
+        dict set taps $name [list $tap $tap_output]
+        note "tap: eco1_tap_$index (sky130_fd_sc_hd__buf_2) reads $name"
+    }
+    return [lindex [dict get $taps $name] 1]
+}
+
 set cone [open $cone_file]
 set lines [split [read $cone] \n]
 close $cone
 set gate_count 0
+set cone_gates {}
 foreach line $lines {
     if {[regexp {^polarity (low|high) (\S+)$} $line -> polarity obeyed_name]} continue
     if {![regexp {^gate (\S+) (\S+)=(\S+) (.*)$} $line -> master output_pin output_name inputs]} {
@@ -323,7 +347,17 @@ foreach line $lines {
         }
         continue
     }
+    # The gate that gives the obeyed frame start drives a wire to the
+    # period-end gate beside the flags, and takes the strongest size.
+    if {$output_name eq $obeyed_name} {
+        set strong [regsub {_[0-9]+$} $master _4]
+        if {[[ord::get_db] findMaster $strong] eq "NULL"} {
+            utl::error FLW 314 "no cell $strong for the obeyed frame start's gate"
+        }
+        set master $strong
+    }
     set inst [new_cell $master eco1_obeyed_$gate_count]
+    lappend cone_gates $inst
     incr gate_count
     if {[set net [$block findNet $output_name]] eq "NULL"} {
         set net [new_net $output_name]
@@ -332,10 +366,7 @@ foreach line $lines {
     foreach connection $inputs {
         regexp {^(\w+)=(register|net):(.*)$} $connection -> pin kind name
         if {$kind eq "register"} {
-            if {![info exists register($name)]} {
-                utl::error FLW 312 "the layout has no register $name"
-            }
-            set net [[$register($name) findITerm Q] getNet]
+            set net [tap_net $name]
         } elseif {[set net [$block findNet $name]] eq "NULL"} {
             set net [new_net $name]
         }
@@ -364,10 +395,10 @@ foreach net $reset_nets {
 }
 set select [new_net eco1_period_end]
 if {$polarity eq "low"} {
-    set gate [new_cell sky130_fd_sc_hd__nand2_2 eco1_period_select]
+    set gate [new_cell sky130_fd_sc_hd__nand2_4 eco1_period_select]
     attach $gate A $obeyed
 } else {
-    set gate [new_cell sky130_fd_sc_hd__nand2b_2 eco1_period_select]
+    set gate [new_cell sky130_fd_sc_hd__nand2b_4 eco1_period_select]
     attach $gate A_N $obeyed
 }
 attach $gate B $nearest
@@ -492,10 +523,15 @@ foreach filler $fillers {
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set removed_fillers {}
-proc place_cell {inst} {
+proc place_cell {inst {target {}}} {
     global runs site_width removed_fillers flag_centre
     set xs {}
     set ys {}
+    if {[llength $target]} {
+        lassign $target x y
+        lappend xs $x
+        lappend ys $y
+    } else {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -506,6 +542,7 @@ proc place_cell {inst} {
             lappend xs $x
             lappend ys $y
         }
+    }
     }
     if {[llength $xs]} {
         set tx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -572,10 +609,33 @@ proc place_cell {inst} {
     return [list $x $y $distance]
 }
 
+# Taps first, each beside its register; then the gates of the obeyed frame
+# start together, around the centre of the taps, so that their own wires
+# stay short; then every other new cell at the centre of its pins.
+proc place_noted {inst {target {}}} {
+    global dbu
+    lassign [place_cell $inst $target] x y distance
+    note [format "placed %s (%s) at (%.2f, %.2f) um, %.1f um from its %s" [$inst getName] \
+        [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}] \
+        [expr {[llength $target] ? "target" : "pins' centre"}]]
+}
+set tap_xs {}
+set tap_ys {}
+dict for {name item} $taps {
+    set tap [lindex $item 0]
+    place_noted $tap [centre $register($name)]
+    lassign [centre $tap] x y
+    lappend tap_xs $x
+    lappend tap_ys $y
+}
+set cone_centre [list [expr {[tcl::mathop::+ {*}$tap_xs] / [llength $tap_xs]}] [expr {[tcl::mathop::+ {*}$tap_ys] / [llength $tap_ys]}]]
+foreach inst $cone_gates {
+    place_noted $inst $cone_centre
+}
 foreach inst $new_cells {
-    lassign [place_cell $inst] x y distance
-    note [format "placed %s (%s) at (%.2f, %.2f) um, %.1f um from its pins' centre" [$inst getName] \
-        [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}]]
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        place_noted $inst
+    }
 }
 note "[llength $removed_fillers] fillers gave way: $removed_fillers"
 global_connect

@@ -1,0 +1,159 @@
+ECO 1 on release 1.0's final layout
+===================================
+
+This record covers ECO 1 (error flags reported per frame period) applied by
+``eco/eco1/eco1.tcl`` to release 1.0's final database, as ``make signoff``
+builds it from an empty folder: the release rebuild it starts from, the
+route of the change tried on stand-ins of that rebuild, a first layout of
+the change that missed setup, the layout with the change's gates behind
+taps, and what was signed off and checked on each. The figures come from
+the logs and reports under ``build/flow``, ``build/eco1`` and
+``build/own`` of that build, and from the sign-off runs named below.
+
+Release 1.0, rebuilt
+--------------------
+
+The build folder was empty when ``make -j3 signoff`` was started, and the
+machine had 15 cores at 2.0 GHz. Its stages took about 2.5 times as long as
+those of r24 (the detailed route 2 h 33 min against 62 min). The run was
+stopped once, during the second ECO round, when its session ended, and the
+Makefile redid that round from its content stamps. With the Makefile of
+this record, ``make signoff`` then ran as ``make -k -j3 release-signoff
+eco1-views-stage`` from the final stage on.
+
+==============================  ==========  ==========================================
+Stage                           Ended       Notes
+==============================  ==========  ==========================================
+synthesis to ``9_repair``       0 h 22      43,142 cells synthesized
+``10_groute``                   1 h 04
+``11_route``, ``12_fill``       3 h 37      the detailed route 2 h 33 min
+``13_eco``                      4 h 23
+``14_eco``                      5 h 02      stopped after 43 min with the session,
+                                            then redone in 39 min
+``15_eco`` to ``19_eco``        8 h 06      45, 39, 45, 40 and 15 minutes
+final stage                     8 h 06      release 1.0's ``6_final.odb``
+==============================  ==========  ==========================================
+
+The times count the build's running time, without the stop. An
+uninterrupted ``make signoff`` of both configurations on this machine would
+therefore take about 8 h 06 min to release 1.0's final database, and about
+two hours more for the ECO, its views and the two sign-off runs, which is
+more than one session here.
+
+Every late round edited and routed as in r24. The release's sign-off run
+(``signoff run signoff/alnilam_cf.toml -j 8 --record``, 26 minutes, the
+deck's DRC 1,550 s of it) gave::
+
+    SIGNOFF PASS alnilam_cf: 30 passed; not applicable: frozen, levels, faults, record
+
+and wrote the same 19 figures as r24 to ``runs/signoff.csv`` (the file did
+not change): setup +0.073668 ns, hold +0.059639 ns, 423,431 um2 of cells,
+2.5883 m of wire, 116.47 mW. The ten views that ``make views`` builds are
+byte for byte those committed in ``views/``. The port tables differ from
+``doc/integration_tables.rst`` only in the database digest they name
+(``521c780de31f63a1...`` here, ``30ff1e956bcc3c49...`` there): the rebuilt
+``6_final.odb`` is not the same file as r24's, although every view and
+sign-off figure drawn from it is the same. The own checks passed with
+r24's figures: insertion 2.933 / 3.196 / 3.438 ns and skew 0.505 ns at ss
+(high mode), 0.159 ns at ff; utilization 45.9%; scan shift on 16 chains
+(6,088 flops); the four-state reset; the switch without delays (no phase
+under 6.000 ns) and with the extracted clock path (5.979 / 6.021 ns at ss).
+
+Route of the change on stand-ins
+--------------------------------
+
+Before release 1.0's final database existed, the script was run on two
+databases of the same rebuild standing in for it: ``13_eco`` and ``14_eco``
+(the layouts after the first two ECO rounds, routed and filled), with 6
+threads beside the rebuild's own rounds. Wires were compared net by net by
+decoding each net's wire (paths, points, vias, patches and pins).
+
+=====================================  ========================================================
+Run                                    Outcome
+=====================================  ========================================================
+``13_eco``, the script of r25, every   0 router violations after 11 passes (2,928, 1,672,
+net regular                            1,594, 808, 541, 349, 144, 139, 86, 84, 0); 21 nets over
+                                       the antenna ratio, 12 of them the stand-in's own, none
+                                       after two repairs. 1,193 nets of the start ended with
+                                       other wires, among them all six nets with the trunk
+                                       rule: each band net lost 48 to 79 of its wire entries
+                                       and gained 78 to 101. ``eco/eco1/clock_wires.py`` on
+                                       this pair: ``CLOCK WIRES FAIL: 0 of 6``, exit 1
+``14_eco``, the six trunk-rule nets    stopped in the first pass: ``DRT-0053 updateGCWorker
+held as special wiring                 cannot find frNet in DRWorker``
+``14_eco``, held, with their guides    0 router violations after 11 passes (2,490, 1,225,
+cleared                                1,227, 722, 300, 239, 129, 90, 55, 11, 0); 13 nets over
+                                       the antenna ratio, 5 of them new nets of the change;
+                                       38 diodes, then 5, and none left after two repairs (9
+                                       and 5 passes). 88 minutes. 925 nets of the start ended
+                                       with other wires, none of the six held:
+                                       ``CLOCK WIRES PASS: 6 of 6``
+=====================================  ========================================================
+
+The held nets are the clock trunk and band nets. Holding every other net
+as well had not converged (runs/r25), so the router still moves neighbours:
+the 52 nets that the change strips and routes again include three scan
+enable nets of 49 to 59 pins each, the reset buffer net and the nets of the
+frame state, and the router's repair passes reroute the nets around them.
+
+First layout of the change: setup missed
+----------------------------------------
+
+The script as committed before this record, with the trunk-rule nets held,
+ran on release 1.0's final database in 50 minutes (8 threads, beside the
+release's views and sign-off run): 25 cells in the free sites of 48
+fillers, 52 nets stripped and routed again, 0 router violations after 11
+passes (2,604, 1,156, 1,119, 471, 332, 147, 78, 49, 39, 39, 0), 13 nets over
+the antenna ratio, 21 diodes and none left after one repair (10 passes).
+Sign-off's frozen check on it (``--only frozen,goals``) passed with 25 cells
+added, none removed, moved or resized, and 766 nets rerouted;
+``make eco1-clock-wires`` passed (6 of 6).
+
+Its views' constraint check timed it at every corner: setup at ss in the
+high mode was -1.880 ns (TNS -17.99 ns), with every other mode and corner
+and hold (+0.0595 ns at ff) as in release 1.0. The failing endpoints were
+the eight flag registers, through the obeyed-frame-start gates, and lane
+0's window registers:
+
+- ``offered_ready_q`` to ``stat_error[2]``, -1.880 ns: the copied gates
+  stood each at the centre of its own pins, so that the chain ran from
+  x = 258 um to 125, 364, 291, 176 and 496 um; ``eco1_obeyed_7``
+  (``nor3_1``) drove 0.078 pF with a 3.66 ns slew, and
+  ``eco1_obeyed_11`` (``nand2_1``) 0.100 pF.
+- ``offered_ready_q`` to ``g_lane[0].u_lane.u_window.head_state[4]``,
+  -0.431 ns: the register's own output (``sdfxtp_1``) had gained the
+  branch to the new gate, 0.092 pF and a 1.35 ns slew, and its paths into
+  lane 0 had no such margin.
+
+The script was changed in three ways, all within the new cells: each
+register that the gates read drives a buffer of its own placed beside it (a
+tap, ``buf_2``, 11 in all), the gates stand together around the centre of
+the taps, and the gate that gives the obeyed frame start and the period-end
+gate take the ``_4`` size. A test of the changed script up to its global
+route, timed with global-route parasitics, put the flag registers at +4.75
+ns and no path through a tap among the worst.
+
+Layout of the change with taps
+------------------------------
+
+The changed script was started on the same release database, with 36 new
+cells (the 25 of the change and 11 taps), 65 fillers giving way and 63
+nets stripped. Its router had 4,587, 2,899 and 2,439 violations after its
+first three passes when this record was written, and it was still routing.
+No layout of the change with taps, and so no timing, sign-off run, view or
+own check of it, exists yet.
+
+Open
+----
+
+- The change's layout with taps is being routed; its frozen figures,
+  timing, sign-off runs (recorded and release), views, own checks and the
+  both-ways check are not run yet, and release 1.1 is not made.
+- The goal ``nets_rerouted <= 766`` in the ECO's configuration is the first
+  layout's count, and is replaced by the count of the layout that is signed
+  off; ``cells_added`` is 36 with the taps.
+- The change still strips whole nets that only gain a pin (three scan enable
+  nets of 49 to 59 pins, the reset buffer net, the frame-state nets and the
+  registers' outputs), since the router does not complete a net that keeps
+  part of its wire; the router's repair passes then move several hundred
+  neighbours.

@@ -19,8 +19,8 @@ block is `runs/layout_routed.png`.
 
 ## Status
 
-ECO 1 is **not yet applied to the released layout**, and release 1.1 is not
-made. ECO 1 makes `stat_error` report the flags of the last frame period
+ECO 1 is **applied but not yet signed off**, and release 1.1 is not made.
+ECO 1 makes `stat_error` report the flags of the last frame period
 (interface note, section "Error flags"). Its RTL and test change is a patch
 (`eco/eco1/eco1.patch`) that `make eco1-source` applies to a copy of the
 tree, its script (`eco/eco1/eco1.tcl`) edits release 1.0's final database,
@@ -28,14 +28,15 @@ and `signoff/alnilam_cf_eco1.toml` signs it off with the specification's
 limits for it, a `[frozen]` table with release 1.0's final layout as the
 start, and its own goals. On the patched RTL all twelve bench runs pass,
 coverage is 100% of lines and branches, and 27 of 30 mutants and 18 of 20 in
-control are caught. Release 1.0's final database was being rebuilt from an
-empty folder and had not reached its late ECO rounds' end, so the script was
-run on stand-ins from that build (runs/r25): on them the edited netlist was proved equal to
-the netlist synthesized from the changed RTL and to that RTL, the patched
-bench passed on it at gate level, and each release's bench failed on the
-other's netlist. Its whole-block route ended there with no router
-violation, but no finished and checked layout of the ECO exists yet, and so
-no timing, layout or sign-off figure of ECO 1.
+control are caught. Release 1.0 was rebuilt from an empty folder and signed
+off again with r24's figures (runs/r26). The ECO's first layout on it
+routed clean, kept the clock trunk and band nets' wires and passed the
+frozen check (25 cells added, none moved, 766 nets rerouted), but missed
+setup by 1.880 ns at ss: the copied gates of the obeyed frame start were
+strung over 400 um and loaded `offered_ready_q` directly. The script now
+reads the registers through tap buffers beside them and keeps the gates
+together (36 cells); that layout was being routed when this was written, so
+ECO 1 has no timing, sign-off or own-check figure yet.
 
 Release 1.0 is **signed off**. `make signoff` from an empty build folder,
 with the committed files of commit be55ed1 (every flow input is unchanged
@@ -171,23 +172,26 @@ CI runs coverage (`signoff --only coverage`) with the bench on every change.
     make gds           # scan chains, clock tree, routing, fill, seven ECO rounds, the final stage and the GDS
     make eco1-source   # the copy of the tree with ECO 1's patch, under build/eco1/src
     make eco1          # ECO 1 on release 1.0's final database, its final stage and GDS
-    make signoff       # both layouts, then sign-off and the own checks of release 1.0, then of ECO 1
+    make signoff       # release 1.0's layout, its sign-off and own checks beside ECO 1's layout, then ECO 1's sign-off and own checks
     make own-checks    # only the own checks of release 1.0: insertion and skew, utilization, switch, scan shift, four-state reset
     make eco1-own-checks  # the same for ECO 1, from the patched copy of the tree
     make eco1-both-ways   # each release's bench on the other's final netlist, which must fail
+    make eco1-clock-wires # the clock trunk and band nets keep release 1.0's wires in ECO 1
     make picture       # the floorplan picture and the routed picture from the final DEFs
     make views         # the hand-off views of release 1.0 into views/, and ECO 1's models into views/eco1/
 
 Every result is rebuilt from committed files under `build/`. A stage is redone
-when the content of its inputs changes. `make signoff` runs up to three
-layout stages side by side by itself (`LAYOUT_JOBS`), so that the two
-extractions of each late ECO round run together, and every stage pins its
-own thread count (8, the detailed router 14). The 3 h 37 min of r24 came
-from such a build with `make -j3 build/flow/6_final.gds` first, on a machine
-whose stages ran about 2.4 times faster than on the one of r25: there the
-rebuild from an empty folder, with the same settings, reached the fill stage
-after 3 h 36 min, where r24 took 1 h 30 min, and a whole `make signoff` would
-take about 8 h 40 min at that ratio, ECO 1 included.
+when the content of its inputs changes. `make signoff` runs up to three jobs
+side by side by itself (`LAYOUT_JOBS`): the two extractions of each late
+ECO round run together, and release 1.0's sign-off run and own checks run
+while ECO 1 is applied; every stage pins its own thread count (8, the
+detailed router 14). The 3 h 37 min of r24 came from `make -j3
+build/flow/6_final.gds`, `make -j6 views` and `make signoff`, on a
+machine whose stages ran about 2.5 times faster than the one of r26. On
+that one, the 15-core machine of r26 at 2.0 GHz, an empty folder reached
+release 1.0's final database after 8 h 06 min of running, and ECO 1, the
+views and both sign-off runs take about two hours more, which a session of
+eight hours there does not hold (runs/r26).
 
 ## Tools
 
