@@ -247,6 +247,7 @@ written. The bench runs named here are those of the patched copy.
        branch.
      - serious
      - Each register the gates read drives a tap buffer placed beside it,
-       the gates stand together around the taps' centre, and the two gates
-       that drive long wires take the ``_4`` size.
+       each gate stands at the centre of its pins, and every gate of the
+       obeyed frame start and the period-end gate take the ``_4`` size
+       (gates kept together around the taps left the route unconverged).
      - the timing of the ECO's layout in its sign-off run (runs/r26)

@@ -133,22 +133,34 @@ gate take the ``_4`` size. A test of the changed script up to its global
 route, timed with global-route parasitics, put the flag registers at +4.75
 ns and no path through a tap among the worst.
 
-Layout of the change with taps
-------------------------------
+Layouts of the change with taps
+-------------------------------
 
 The changed script was started on the same release database, with 36 new
 cells (the 25 of the change and 11 taps), 65 fillers giving way and 63
-nets stripped. Its router had 4,587, 2,899 and 2,439 violations after its
-first three passes when this record was written, and it was still routing.
-No layout of the change with taps, and so no timing, sign-off run, view or
-own check of it, exists yet.
+nets stripped. Its router did not converge: 4,587, 2,899, 2,439, 1,820,
+1,564, 1,311, 1,236, 1,212 and 1,112 violations after its first nine passes
+(about 7 minutes a pass), against 2,604 to 39 in the first layout's, and it
+was stopped. The twelve gates of the obeyed frame start stood within about
+20 um of each other, around the taps' centre, each with up to four tap
+wires arriving. The first pass of the same script with each gate at the
+centre of its own pins instead (the taps still in place) ended with 2,039
+violations.
+
+The script now places the gates so, and gives every gate of the obeyed
+frame start the size 4, since each drives a wire of up to 400 um: with
+``nor3_1`` such a wire had made a 3.66 ns slew in the first layout. That
+run was started at the time this record was last written, and no layout
+of it, and so no timing, sign-off run, view or own check of the change with
+taps, exists yet.
 
 Open
 ----
 
-- The change's layout with taps is being routed; its frozen figures,
-  timing, sign-off runs (recorded and release), views, own checks and the
-  both-ways check are not run yet, and release 1.1 is not made.
+- The change's layout with taps and spread gates was being routed when
+  this record was last written; its frozen figures, timing, sign-off runs
+  (recorded and release), views, own checks and the both-ways check are not
+  run yet, and release 1.1 is not made.
 - The goal ``nets_rerouted <= 766`` in the ECO's configuration is the first
   layout's count, and is replaced by the count of the layout that is signed
   off; ``cells_added`` is 36 with the taps.

@@ -347,15 +347,13 @@ foreach line $lines {
         }
         continue
     }
-    # The gate that gives the obeyed frame start drives a wire to the
-    # period-end gate beside the flags, and takes the strongest size.
-    if {$output_name eq $obeyed_name} {
-        set strong [regsub {_[0-9]+$} $master _4]
-        if {[[ord::get_db] findMaster $strong] eq "NULL"} {
-            utl::error FLW 314 "no cell $strong for the obeyed frame start's gate"
-        }
-        set master $strong
+    # The gates stand near the registers they read, which lie up to 400 um
+    # apart, so each drives a long wire and takes the size 4 (runs/r26).
+    set strong [regsub {_[0-9]+$} $master _4]
+    if {[[ord::get_db] findMaster $strong] eq "NULL"} {
+        utl::error FLW 314 "no cell $strong for a gate of the obeyed frame start"
     }
+    set master $strong
     set inst [new_cell $master eco1_obeyed_$gate_count]
     lappend cone_gates $inst
     incr gate_count
@@ -609,9 +607,11 @@ proc place_cell {inst {target {}}} {
     return [list $x $y $distance]
 }
 
-# Taps first, each beside its register; then the gates of the obeyed frame
-# start together, around the centre of the taps, so that their own wires
-# stay short; then every other new cell at the centre of its pins.
+# Taps first, each beside its register; then every other new cell at the
+# centre of its pins, in the order made. The gates of the obeyed frame start
+# placed together around the taps' centre made the route's first pass end
+# with 4,587 violations, and placed each at its pins' centre with 2,039
+# (runs/r26).
 proc place_noted {inst {target {}}} {
     global dbu
     lassign [place_cell $inst $target] x y distance
@@ -619,18 +619,8 @@ proc place_noted {inst {target {}}} {
         [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}] \
         [expr {[llength $target] ? "target" : "pins' centre"}]]
 }
-set tap_xs {}
-set tap_ys {}
 dict for {name item} $taps {
-    set tap [lindex $item 0]
-    place_noted $tap [centre $register($name)]
-    lassign [centre $tap] x y
-    lappend tap_xs $x
-    lappend tap_ys $y
-}
-set cone_centre [list [expr {[tcl::mathop::+ {*}$tap_xs] / [llength $tap_xs]}] [expr {[tcl::mathop::+ {*}$tap_ys] / [llength $tap_ys]}]]
-foreach inst $cone_gates {
-    place_noted $inst $cone_centre
+    place_noted [lindex $item 0] [centre $register($name)]
 }
 foreach inst $new_cells {
     if {[$inst getPlacementStatus] eq "NONE"} {

@@ -34,9 +34,11 @@ routed clean, kept the clock trunk and band nets' wires and passed the
 frozen check (25 cells added, none moved, 766 nets rerouted), but missed
 setup by 1.880 ns at ss: the copied gates of the obeyed frame start were
 strung over 400 um and loaded `offered_ready_q` directly. The script now
-reads the registers through tap buffers beside them and keeps the gates
-together (36 cells); that layout was being routed when this was written, so
-ECO 1 has no timing, sign-off or own-check figure yet.
+reads the registers through tap buffers beside them (36 cells); with the
+gates kept together around the taps the route did not converge (1,112
+violations after nine passes), so each gate now stands at the centre of its
+pins with the size 4. That layout was being routed when this was written,
+so ECO 1 has no timing, sign-off or own-check figure yet (runs/r26).
 
 Release 1.0 is **signed off**. `make signoff` from an empty build folder,
 with the committed files of commit be55ed1 (every flow input is unchanged
