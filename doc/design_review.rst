@@ -250,4 +250,15 @@ written. The bench runs named here are those of the patched copy.
        each gate stands at the centre of its pins, and every gate of the
        obeyed frame start and the period-end gate take the ``_4`` size
        (gates kept together around the taps left the route unconverged).
-     - the timing of the ECO's layout in its sign-off run (runs/r26)
+     - the timing of the ECO's layout in its sign-off run (runs/r26); the
+       obeyed-frame-start path met setup on the third layout
+   * - E9
+     - Each flag's hold multiplexer and clear gate, placed at the centre of
+       their pins, are pulled away from the flag by the period-end net and
+       the flag's own output: on the third layout flag 2's next-state gate
+       (``a21oi_1``) drove wires to cells 150 and 210 um away, and
+       ``stat_error[2]`` missed setup by 0.58 ns.
+     - serious
+     - Open: place each multiplexer beside its flag register and each clear
+       gate beside its gathering flop, beside the register.
+     - not written or run yet (runs/r26)

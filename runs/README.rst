@@ -267,10 +267,10 @@ the first synthesis.
      - not run
      - 25 cells added
    * - `r26 <r26_eco1.rst>`_ release 1.0 rebuilt and signed off; ECO 1 on its final layout
-     - release: SIGNOFF PASS (30 checks); ECO, first layout: routed, setup missed; with taps: routing
-     - release +0.074; ECO first layout -1.880 (views' timing)
-     - ECO first layout -17.99
-     - +0.060 (ff), both
+     - release: SIGNOFF PASS (30 checks); ECO: three layouts routed or stopped, setup missed, not signed off
+     - release +0.074; ECO -1.880 (first), -0.58 (third, flag 2)
+     - ECO -17.99 (first), -0.69 (third)
+     - +0.060 (ff), release
      - 65 (first route)
-     - 0 (router, both layouts)
-     - 25 cells added (first layout), 36 with taps
+     - 0 (router, release and ECO)
+     - ECO: 25 cells added (first), 36 (third)

@@ -149,19 +149,49 @@ violations.
 
 The script now places the gates so, and gives every gate of the obeyed
 frame start the size 4, since each drives a wire of up to 400 um: with
-``nor3_1`` such a wire had made a 3.66 ns slew in the first layout. That
-run was started at the time this record was last written, and no layout
-of it, and so no timing, sign-off run, view or own check of the change with
-taps, exists yet.
+``nor3_1`` such a wire had made a 3.66 ns slew in the first layout.
+
+That third layout took 47 minutes: 36 cells in the sites of fillers, 63
+nets stripped, 0 router violations after 8 passes (2,422, 1,244, 1,012,
+481, 187, 150, 73, 0), 8 nets over the antenna ratio, 25 diodes and none
+left after one repair (7 passes). Sign-off's frozen check
+(``--only frozen``) passed with 36 cells added, none removed, moved or
+resized, and 686 nets rerouted, 63 of them the change's own;
+``make eco1-clock-wires`` passed (6 of 6).
+
+Timed from its final database with the views' extracted parasitics (high
+mode at ss, the SDC as sign-off reads it; ``worst slack max``), it reads
+-0.58 ns (TNS -0.69 ns), where the same session on release 1.0 reads +0.07
+ns. The obeyed-frame-start path is no longer among the worst. Two endpoints
+fail, both of flag 2:
+
+- ``stat_error[2]``, -0.58 ns: release 1.0's next-state gate of flag 2,
+  ``_36836_`` (``a21oi_1``, at x = 828 um beside the flag register), now
+  drives the hold multiplexer at x = 681 um and the clear gate at x = 615
+  um with a diode beside each, 0.068 pF and a 2.21 ns slew, and the
+  multiplexer drives the wire back to the register (0.054 pF). Each of the
+  two new cells stood at the centre of its pins, which the period-end net
+  (eight loads from x = 470 to 830 um) and the flag's own output pull west.
+- ``error_q[2]``, -0.12 ns, through the same gate and the clear gate.
+
+Every other endpoint met setup, the worst at +0.03 ns
+(``g_lane[3].u_lane.u_window.head_state[9]``), 44 ps less than release 1.0's
+worst. The hold reading of that quick session is not sign-off's (it gives
+-0.66 ns on release 1.0 as well, on input ports, where sign-off passed), and
+gave the same figure on both layouts. The next change to the script is to
+place each flag's multiplexer beside its register and each clear gate beside
+its gathering flop, which stands beside the register, so that the
+next-state net stays as short as in release 1.0. It was not written or run
+before this record.
 
 Open
 ----
 
-- The change's layout with taps and spread gates was being routed when
-  this record was last written; its frozen figures, timing, sign-off runs
-  (recorded and release), views, own checks and the both-ways check are not
-  run yet, and release 1.1 is not made.
-- The goal ``nets_rerouted <= 766`` in the ECO's configuration is the first
+- No layout of the change meets setup yet, so no sign-off run of ECO 1
+  (recorded or release), no committed ECO views or port tables, no own
+  checks on an ECO layout and no both-ways check on the real layouts were
+  run, and release 1.1 is not made.
+- The goal ``nets_rerouted <= 686`` in the ECO's configuration is the third
   layout's count, and is replaced by the count of the layout that is signed
   off; ``cells_added`` is 36 with the taps.
 - The change still strips whole nets that only gain a pin (three scan enable

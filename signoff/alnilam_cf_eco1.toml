@@ -29,8 +29,8 @@ reason = "ECO 1 adds the error flags' gathering registers and their gates in fre
 # cells of the start that go. nets_rerouted counts the change's own nets
 # (new, or their pins changed) and the neighbours that the detailed router
 # moves to clear its violations around them; the bound is the count of the
-# first layout of the change, 766 of which 52 were its own, and the record
-# names the count of the layout that is signed off. The clock trunk and band
+# latest layout of the change with taps, 686 of which 63 are its own, and
+# the record names the count of the layout that is signed off. The clock trunk and band
 # nets are held and keep their wires (make eco1-clock-wires).
 [[goal]]
 figure = "cells_added"
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 766
+max = 686
 
 # MODES
 [[mode]]

@@ -19,7 +19,7 @@ block is `runs/layout_routed.png`.
 
 ## Status
 
-ECO 1 is **applied but not yet signed off**, and release 1.1 is not made.
+ECO 1 is **routed but not signed off**: its layout misses setup, and release 1.1 is not made.
 ECO 1 makes `stat_error` report the flags of the last frame period
 (interface note, section "Error flags"). Its RTL and test change is a patch
 (`eco/eco1/eco1.patch`) that `make eco1-source` applies to a copy of the
@@ -34,11 +34,14 @@ routed clean, kept the clock trunk and band nets' wires and passed the
 frozen check (25 cells added, none moved, 766 nets rerouted), but missed
 setup by 1.880 ns at ss: the copied gates of the obeyed frame start were
 strung over 400 um and loaded `offered_ready_q` directly. The script now
-reads the registers through tap buffers beside them (36 cells); with the
-gates kept together around the taps the route did not converge (1,112
-violations after nine passes), so each gate now stands at the centre of its
-pins with the size 4. That layout was being routed when this was written,
-so ECO 1 has no timing, sign-off or own-check figure yet (runs/r26).
+reads the registers through tap buffers beside them and gives the gates the
+size 4 (36 cells). Its latest layout routed clean, kept the trunk wires and
+passed the frozen check (36 cells added, none moved, 686 nets rerouted), and
+the obeyed-frame-start path now meets setup, but flag 2 misses by 0.58 ns
+at ss: its new hold multiplexer and clear gate stood at the centre of their
+pins, 150 to 210 um from the flag's own next-state gate, which now drives
+them. ECO 1 therefore has no sign-off run, views or own-check figures yet
+(runs/r26).
 
 Release 1.0 is **signed off**. `make signoff` from an empty build folder,
 with the committed files of commit be55ed1 (every flow input is unchanged
