@@ -259,6 +259,6 @@ written. The bench runs named here are those of the patched copy.
        (``a21oi_1``) drove wires to cells 150 and 210 um away, and
        ``stat_error[2]`` missed setup by 0.58 ns.
      - serious
-     - Open: place each multiplexer beside its flag register and each clear
-       gate beside its gathering flop, beside the register.
-     - not written or run yet (runs/r26)
+     - Each multiplexer and gathering flop stands beside its flag register
+       and each clear gate beside its gathering flop.
+     - the fourth layout's timing, not routed yet (runs/r26)

@@ -178,11 +178,12 @@ Every other endpoint met setup, the worst at +0.03 ns
 (``g_lane[3].u_lane.u_window.head_state[9]``), 44 ps less than release 1.0's
 worst. The hold reading of that quick session is not sign-off's (it gives
 -0.66 ns on release 1.0 as well, on input ports, where sign-off passed), and
-gave the same figure on both layouts. The next change to the script is to
-place each flag's multiplexer beside its register and each clear gate beside
-its gathering flop, which stands beside the register, so that the
-next-state net stays as short as in release 1.0. It was not written or run
-before this record.
+gave the same figure on both layouts. The script now places each flag's
+gathering flop and multiplexer beside the flag register and its clear gate
+beside the gathering flop (each within 2 to 10 um of its target in the
+placement of the fourth run, flag 2's cells at x = 822 to 828 um), so that
+the next-state net stays as short as in release 1.0. That fourth run was
+started when this record was last written, and had not routed.
 
 Open
 ----

@@ -434,6 +434,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
     attach $gatherer CLK [[$reported findITerm CLK] getNet]
     attach $gatherer SCE [[$reported findITerm SCE] getNet]
     set gatherers($bit) $gatherer
+    set holds($bit) $hold
+    set clears($bit) $clear
     note "flag $bit: [$gatherer getName] gathers, clock [[[$reported findITerm CLK] getNet] getName], scan enable [[[$reported findITerm SCE] getNet] getName]"
 }
 
@@ -607,8 +609,9 @@ proc place_cell {inst {target {}}} {
     return [list $x $y $distance]
 }
 
-# Taps first, each beside its register; then every other new cell at the
-# centre of its pins, in the order made. The gates of the obeyed frame start
+# Taps first, each beside its register, then each flag's new cells beside
+# the flag; then every other new cell at the centre of its pins, in the
+# order made. The gates of the obeyed frame start
 # placed together around the taps' centre made the route's first pass end
 # with 4,587 violations, and placed each at its pins' centre with 2,039
 # (runs/r26).
@@ -621,6 +624,16 @@ proc place_noted {inst {target {}}} {
 }
 dict for {name item} $taps {
     place_noted [lindex $item 0] [centre $register($name)]
+}
+# Each flag's gathering flop and hold multiplexer stand beside the flag
+# register and its clear gate beside the gathering flop, so that the
+# release's next-state gate of the flag drives short wires: placed at the
+# centre of their pins, flag 2's stood 150 and 210 um away, and the flag
+# missed setup by 0.58 ns (runs/r26).
+for {set bit 0} {$bit < 4} {incr bit} {
+    place_noted $gatherers($bit) [centre $flag($bit)]
+    place_noted $holds($bit) [centre $flag($bit)]
+    place_noted $clears($bit) [centre $gatherers($bit)]
 }
 foreach inst $new_cells {
     if {[$inst getPlacementStatus] eq "NONE"} {

@@ -40,8 +40,9 @@ passed the frozen check (36 cells added, none moved, 686 nets rerouted), and
 the obeyed-frame-start path now meets setup, but flag 2 misses by 0.58 ns
 at ss: its new hold multiplexer and clear gate stood at the centre of their
 pins, 150 to 210 um from the flag's own next-state gate, which now drives
-them. ECO 1 therefore has no sign-off run, views or own-check figures yet
-(runs/r26).
+them. The script now places them beside the flag; that layout had not been
+routed when this was written, so ECO 1 has no sign-off run, views or
+own-check figures yet (runs/r26).
 
 Release 1.0 is **signed off**. `make signoff` from an empty build folder,
 with the committed files of commit be55ed1 (every flow input is unchanged
