@@ -261,4 +261,29 @@ written. The bench runs named here are those of the patched copy.
      - serious
      - Each multiplexer and gathering flop stands beside its flag register
        and each clear gate beside its gathering flop.
-     - the fourth layout's timing, not routed yet (runs/r26)
+     - the fourth layout's timing in its views' check: setup +0.040 ns at ss
+       in the high mode, hold +0.060 ns at ff, every mode and corner met
+       (runs/r26)
+   * - E10
+     - The four gathering flops joined one chain in a row, so that flop 2
+       drove flop 3's scan input 450 um away (160 fF and a 2.32 ns slew at
+       ss), and the copied ``nor3_4`` of the obeyed frame start drove a
+       327 um wire with a 1.27 ns slew: the fourth layout failed sign-off's
+       slew and capacitance limits.
+     - serious
+     - Each gathering flop follows its own flag in the flag's chain, whose
+       successor stands within 20 um; a copied NOR3 or NOR4 whose output
+       pins lie more than 150 um apart drives a ``buf_4`` beside it.
+     - sign-off's electrical check on the ECO's layout; own scan-shift check
+       of the ECO (runs/r26)
+   * - E11
+     - Sign-off's ``at_mean_arrival`` names the register nearest the mean
+       clock arrival in the hand-off SDCs; the four new sinks moved the mean
+       by under a picosecond, so the ECO's SDCs named other registers than
+       release 1.0's, which they must equal.
+     - moderate
+     - The ECO's constraints keep release 1.0's registers by name and stop
+       when one is missing or lies more than 10 ps from the mean (0.9 ps at
+       most with extracted parasitics, 6.0 ps without).
+     - sign-off's rebuilt check of the ECO's SDCs; the SDC stopped with a
+       tolerance of 0.1 ps (runs/r26)

@@ -185,6 +185,85 @@ placement of the fourth run, flag 2's cells at x = 822 to 828 um), so that
 the next-state net stays as short as in release 1.0. That fourth run was
 started when this record was last written, and had not routed.
 
+Fourth layout: timing met, electrical limits missed
+----------------------------------------------------
+
+The fourth run (the script of the commit that placed each flag's cells
+beside the flag) was started again in the next session from its content
+stamps, alone on the machine, and took 52 minutes: 36 cells in the sites of
+80 fillers, 63 nets stripped, 0 router violations after 10 passes (2,901,
+1,357, 1,267, 344, 218, 166, 105, 32, 32, 0), 3 nets over the antenna ratio
+after the route, 13 diodes and one net left after the first repair (8
+passes), 8 diodes and none left after the second (3 passes). Sign-off's
+frozen check (``--only frozen``) passed with 36 cells added, none removed,
+moved or resized, and 750 nets rerouted; ``make eco1-clock-wires`` passed
+(6 of 6).
+
+Its views' constraint check met setup and hold in every mode and corner.
+Against release 1.0's views of the same check (setup / hold WNS in ns):
+
+======  ===========  =====================  =====================
+Mode    Corner       Release 1.0            Fourth layout
+======  ===========  =====================  =====================
+high    ss           +0.0737 / +0.3679      +0.0404 / +0.3681
+high    tt           +2.6369 / +0.1374      +2.6369 / +0.1385
+high    ff           +3.6113 / +0.0596      +3.6113 / +0.0602
+low     ss           +3.8298 / +0.3679      +3.8243 / +0.3681
+low     tt           +4.7937 / +0.1374      +4.7903 / +0.1385
+low     ff           +5.2117 / +0.0596      +5.2100 / +0.0602
+shift   ss, tt, ff   as low                 as low
+======  ===========  =====================  =====================
+
+The hand-off SDCs written from it differed from release 1.0's in one
+respect: the register that each corner's port constraints count from.
+Sign-off's ``at_mean_arrival`` picks the register whose clock arrives
+nearest the mean arrival of ``clk_core``, and the four new sinks and the
+three leaf nets routed again moved the mean by a fraction of a picosecond,
+so it named other registers (``u_output_stage.g_lane[7].slot_group_q[1][12]``
+at ss in place of ``g_lane[3].u_lane.u_window.history[102]``, and others at
+tt and ff). Timed in the fourth layout with its extracted parasitics,
+release 1.0's registers lie 0.51 ps (ss), 0.81 ps (tt), 0.17 ps (ff) and
+0.90 ps (ss and ff loaded together) from the new mean. The ECO's
+constraints, in its patch, therefore keep release 1.0's registers by name
+and stop when one is missing or lies further than a tolerance from the
+mean; with ``::port_reference::tolerance_ps`` set to 0.1 the SDC stopped as
+it must (``release_port_reference: g_lane[3].u_lane.u_window.history[102]
+$_DFFE_PP_/CLK is 0.510 ps from the mean arrival of clk_core at default,
+more than 0.100 ps``). The ECO's views are built by the patched copy's rules
+so that they read those constraints, and its LEF and three SDCs were then
+byte for byte release 1.0's.
+
+Its recorded sign-off run (``make eco1-signoff``) then gave
+``SIGNOFF FAIL alnilam_cf_eco1 (not signed off): 29 passed; failed:
+crossings, electrical``:
+
+- ``crossings``: its session reads the layout without parasitics, where
+  release 1.0's register at ss lay 5.968 ps from the mean, and the
+  tolerance was 1 ps. The tolerance is now 10 ps.
+- ``electrical``: slew over 1 ns on three nets at ss and tt, and
+  capacitance over the limit on one. The four gathering flops had joined
+  chain 4 in a row, so ``error_q[2]`` (x = 823 um) drove ``error_q[3]``'s
+  scan input 450 um away (160 fF against 102.5, a 2.32 ns slew, its own
+  next-state gate ``_36835_`` on the same net), and ``error_q[1]`` drove
+  ``error_q[2]``'s 290 um away (1.08 ns); the copied ``eco1_obeyed_7``
+  (``nor3_4``), with three p-channel transistors in series, drove 327 um
+  to ``eco1_obeyed_8`` with a 1.27 ns slew.
+
+Every other check passed, the slack check (63 items) and the gate-level
+bench (24 runs) among them, and ``make eco1-both-ways`` passed on the real
+layouts: the patched bench passed 12 of 12 runs on its own synthesized
+netlist and failed 7 of 12 on release 1.0's final netlist (``frames``,
+``errors``, ``reset_core``, ``reset_clock``, ``reset_both``, ``switch``,
+``sweep``), and release 1.0's bench passed 12 of 12 on its own and failed 5
+of 12 on the fourth layout's (``errors``, ``reset_core``, ``reset_clock``,
+``reset_both``, ``switch``).
+
+The script now splices each gathering flop into its own flag's chain right
+after the flag, whose successor stands within 20 um (flags 1 and 0 in chain
+4, flag 2 in chain 6, flag 3 in chain 2), and gives a copied NOR3 or NOR4
+whose output pins lie more than 150 um apart a ``buf_4`` beside it to drive
+the wire (one, for ``eco1_obeyed_7``): 37 cells.
+
 Open
 ----
 

@@ -16,7 +16,9 @@ CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 # The tracked files of the tree, with the patch applied. The copy is made
 # again when a file's content changes, and its own build folder is kept, so
 # that its content stamps spare the synthesis when nothing it reads has
-# changed. design.json names the copy's files from the project's root.
+# changed. Files keep their dates, and the patched ones take the patch's,
+# so that the copy's views are not remade for a change elsewhere in the
+# tree. design.json names the copy's files from the project's root.
 ECO1_TREE = $(shell git ls-files)
 
 $(ECO1_STAMPS)/source: FORCE
@@ -27,6 +29,7 @@ $(ECO1_SRC)/copied: $(ECO1_STAMPS)/source
 	mkdir -p $(ECO1_SRC).new
 	git ls-files -z | tar --null -T - -cf - | tar -C $(ECO1_SRC).new -xf -
 	patch -p1 -s -d $(ECO1_SRC).new < $(ECO1_PATCH)
+	grep '^+++ b/' $(ECO1_PATCH) | sed 's|^+++ b/|$(ECO1_SRC).new/|' | xargs touch -r $(ECO1_PATCH)
 	if [ -d $(ECO1_SRC)/build ]; then mv $(ECO1_SRC)/build $(ECO1_SRC).new/build; fi
 	rm -rf $(ECO1_SRC)
 	mv $(ECO1_SRC).new $(ECO1_SRC)
@@ -91,12 +94,13 @@ eco1: $(ECO1_BUILD)/6_final.gds
 eco1-gds: eco1
 
 # VIEWS
-# Built by the release's rules from the ECO's layout. The LEF and SDCs are
-# compared with release 1.0's committed ones by sign-off, and only the
-# Liberty models and port tables are committed for the ECO.
+# Built by the patched copy's rules from the ECO's layout, so that they read
+# its constraints, which keep release 1.0's port reference registers. The LEF
+# and SDCs are compared with release 1.0's committed ones by sign-off, and
+# only the Liberty models and port tables are committed for the ECO.
 ECO1_VIEWS = $(ECO1_BUILD)/views
-eco1-views-stage: $(ECO1_BUILD)/6_final.gds
-	$(MAKE) --no-print-directory views-stage VIEWS_SOURCE=$(ECO1_BUILD)
+eco1-views-stage: $(ECO1_BUILD)/6_final.gds $(ECO1_SRC)/copied
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) views-stage VIEWS_SOURCE=$(abspath $(ECO1_BUILD)) MACROS=$(abspath $(MACROS))
 
 eco1-views: eco1-views-stage
 	mkdir -p views/eco1

@@ -440,8 +440,12 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 # SCAN CHAIN
-# The four gathering flops join the chain of the nearest chain flop, right
-# after it. The record of chains is rewritten with them.
+# Each gathering flop follows its flag register in the flag's chain, so
+# that its scan input is the flag's output beside it and its output takes
+# over the short wire to the flag's old successor. With the four flops in a
+# row on one chain, flop 2 (x = 823 um) drove flop 3's scan input 450 um
+# away, 160 fF and a 2.32 ns slew at ss, over sign-off's limits (runs/r26).
+# The record of chains is rewritten with them.
 set chain_text [open $chain_file]
 set chains {}
 foreach line [split [read $chain_text] \n] {
@@ -452,41 +456,37 @@ foreach line [split [read $chain_text] \n] {
     }
 }
 close $chain_text
-set best ""
-foreach chain $chains {
-    set flops [lindex $chain 3]
-    for {set position 0} {$position < [llength $flops] - 1} {incr position} {
-        set inst [$block findInst [lindex $flops $position]]
-        if {$inst eq "NULL"} {
-            set escaped [string map {[ \\[ ] \\]} [lindex $flops $position]]
-            set inst [$block findInst $escaped]
-        }
-        if {$inst eq "NULL"} {
-            utl::error FLW 314 "the chain record names [lindex $flops $position], which is not in the layout"
-        }
-        lassign [centre $inst] x y
-        set distance [expr {abs($x - [lindex $flag_centre 0]) + abs($y - [lindex $flag_centre 1])}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set host [list [lindex $chain 0] $position $inst]
+for {set bit 0} {$bit < 4} {incr bit} {
+    set flag_name [string map {\\ {}} [$flag($bit) getName]]
+    set found {}
+    foreach chain $chains {
+        set position [lsearch -exact [lindex $chain 3] $flag_name]
+        if {$position >= 0} {
+            set found [list [lindex $chain 0] $position]
         }
     }
+    if {![llength $found]} {
+        utl::error FLW 324 "the chain record does not name $flag_name"
+    }
+    lassign $found chain_index position
+    set flops [lindex $chains $chain_index 3]
+    if {$position == [llength $flops] - 1} {
+        utl::error FLW 322 "$flag_name ends chain $chain_index"
+    }
+    set next_name [string map {[ \\[ ] \\]} [lindex $flops [expr {$position + 1}]]]
+    set next_inst [$block findInst $next_name]
+    if {$next_inst eq "NULL"} {
+        utl::error FLW 325 "the chain record names $next_name, which is not in the layout"
+    }
+    set next_scd [$next_inst findITerm SCD]
+    if {[$next_scd getNet] ne [[$flag($bit) findITerm Q] getNet]} {
+        utl::error FLW 323 "[$next_inst getName] follows $flag_name in the chain record but not in the layout"
+    }
+    attach $gatherers($bit) SCD [[$flag($bit) findITerm Q] getNet]
+    attach $next_inst SCD [[$gatherers($bit) findITerm Q] getNet]
+    lset chains $chain_index 3 [linsert $flops [expr {$position + 1}] [string map {\\ {}} [$gatherers($bit) getName]]]
+    note "scan: chain $chain_index takes [$gatherers($bit) getName] after $flag_name (position [expr {$position + 1}]), before [$next_inst getName]"
 }
-lassign $host chain_index position host_inst
-set flops [lindex $chains $chain_index 3]
-set next_name [string map {[ \\[ ] \\]} [lindex $flops [expr {$position + 1}]]]
-set next_inst [$block findInst $next_name]
-set next_scd [$next_inst findITerm SCD]
-set shift_in [$next_scd getNet]
-touch $shift_in
-$next_scd disconnect
-set previous $shift_in
-for {set bit 0} {$bit < 4} {incr bit} {
-    attach $gatherers($bit) SCD $previous
-    set previous [[$gatherers($bit) findITerm Q] getNet]
-}
-attach $next_inst SCD $previous
-lset chains $chain_index 3 [linsert $flops [expr {$position + 1}] {*}[lmap bit {0 1 2 3} {string map {\\ {}} [$gatherers($bit) getName]}]]
 set chain_out [open $out/7_scan_chains.txt w]
 foreach chain $chains {
     lassign $chain index scan_in scan_out flops
@@ -496,7 +496,6 @@ foreach chain $chains {
     }
 }
 close $chain_out
-note "scan: chain $chain_index takes the gathering flops after [$host_inst getName] (position [expr {$position + 1}]), [format %.0f [expr {$best / double($dbu)}]] um from the flags, before [$next_inst getName]"
 
 # PLACEMENT
 # Each new cell goes to the free run of filler cells nearest the pins it
@@ -639,6 +638,40 @@ foreach inst $new_cells {
     if {[$inst getPlacementStatus] eq "NONE"} {
         place_noted $inst
     }
+}
+
+# DRIVERS OF LONG WIRES
+# A three- or four-input NOR pulls up through as many p-channel transistors
+# in series: eco1_obeyed_7 (nor3_4) drove 325 um to the gate after it with
+# a 1.27 ns slew at ss, over sign-off's limit of 1 ns (runs/r26), where the
+# nor4_4 of the obeyed frame start, at 130 um, stayed within it. Such a gate
+# with pins more than 150 um apart on its output net drives a buf_4 beside
+# it, and the buffer drives the net.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set drivers 0
+foreach gate $cone_gates {
+    if {![regexp {^sky130_fd_sc_hd__nor[34]_} [[$gate getMaster] getName]]} continue
+    set far [[$gate findITerm Y] getNet]
+    set span [net_span $far]
+    if {$span <= 150 * $dbu} continue
+    set driver [new_cell sky130_fd_sc_hd__buf_4 eco1_obeyed_drive_$drivers]
+    set near [new_net eco1_obeyed_drive_net_$drivers]
+    attach $gate Y $near
+    attach $driver A $near
+    attach $driver X $far
+    incr drivers
+    note [format "driver: %s (sky130_fd_sc_hd__buf_4) drives %s for %s, pins %.0f um apart" [$driver getName] \
+        [$far getName] [$gate getName] [expr {$span / double($dbu)}]]
+    place_noted $driver [centre $gate]
 }
 note "[llength $removed_fillers] fillers gave way: $removed_fillers"
 global_connect
