@@ -179,7 +179,8 @@ written. The bench runs named here are those of the patched copy.
      - The change itself: flags are gathered over frame periods and reported
        at each obeyed frame start, stable for a whole period.
      - bench ``errors``, ``frames``, ``sweep``; model tests of the period rule;
-       sign-off run of the ECO, not run yet
+       sign-off run of the ECO on its final netlist (gate-level bench,
+       equivalence with the patched RTL; runs/r26)
    * - E2
      - A clear of the live flags at a frame start loses the errors raised
        between the firmware's read and the clear, and at the minimum frame gap
@@ -206,7 +207,8 @@ written. The bench runs named here are those of the patched copy.
      - moderate
      - The generator's expectation is part of the patch, and the ECO's own
        checks run from the patched copy.
-     - own checks of the ECO (``make eco1-own-checks``), not run yet
+     - own checks of the ECO (``make eco1-own-checks``, source switch among
+       them; runs/r26)
    * - E5
      - The release's wire-stripping step also strips every net with a
        non-default rule, the clock trunk included, whose insertion margin is
@@ -215,14 +217,14 @@ written. The bench runs named here are those of the patched copy.
      - serious
      - The ECO strips only the nets whose pins it changed, with its own step,
        and stops if one of them carries the trunk rule.
-     - ECO script (``eco/eco1/eco1.tcl``); frozen check and clock figures of
-       the ECO's sign-off run, not run yet
+     - ECO script (``eco/eco1/eco1.tcl``); frozen check of the ECO's sign-off
+       run and its own insertion and skew figures (runs/r26)
    * - E6
      - Extraction before the database is written drops the router's patches.
      - serious
      - The ECO ends with the release's final stage unchanged: database and
        DEF first, then extraction in sessions of their own, then the GDS.
-     - ``make eco1``; the ECO's DRC and LVS, not run yet
+     - ``make eco1``; the ECO's DRC and LVS in its sign-off run (runs/r26)
    * - E7
      - The detailed router moves any regular net to clear its violations,
        stripped or not: on a stand-in of the released layout the ECO's

@@ -179,14 +179,21 @@ The clock trunk and band nets must keep release 1.0's wires through the
 ECO's route. ``eco/eco1/clock_wires.py`` (``make eco1-clock-wires``) decodes
 the wire of each net with the trunk rule in both final databases and
 compares them path by path; it failed on a stand-in route that did not
-hold those nets (0 of 6) and passed on the held one and on the ECO's first
-layout (6 of 6, run record "ECO 1 on release 1.0's final layout").
+hold those nets (0 of 6) and passed on the held one and on every layout of
+the change, the signed-off one included (6 of 6, run record "ECO 1 on
+release 1.0's final layout").
 
 Each release's bench on the other's layout is the own check
 ``eco/eco1/both_ways.py`` (``make eco1-both-ways``), which runs sign-off's
-gate-level check of each configuration with the other's final netlist. It
-has so far run only on the stand-ins of run record "ECO 1 on a stand-in of
-the released layout": the patched bench failed 7 of its 12 runs on the
-release netlist and release 1.0's bench 5 of 12 on the edited one, each
-passing every run on its own synthesized netlist. Given the release netlist
-for both, the check failed, as it must.
+gate-level check of each configuration with the other's final netlist. On
+the stand-ins of run record "ECO 1 on a stand-in of the released layout",
+and again on the real layouts, the patched bench failed 7 of its 12 runs on
+release 1.0's final netlist and release 1.0's bench 5 of 12 on the ECO's,
+each passing every run on its own synthesized netlist. Given the release
+netlist for both, the check failed, as it must.
+
+The ECO's constraints keep release 1.0's port reference registers, and
+stop when one is missing or lies more than 10 ps from the mean clock
+arrival; with the tolerance set to 0.1 ps the SDC stopped on the ECO's
+layout as it must (0.510 ps at ss), and sign-off's rebuilt check compares
+the SDCs written from the ECO's layout with release 1.0's.

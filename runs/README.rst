@@ -266,11 +266,11 @@ the first synthesis.
      -
      - not run
      - 25 cells added
-   * - `r26 <r26_eco1.rst>`_ release 1.0 rebuilt and signed off; ECO 1 on its final layout
-     - release: SIGNOFF PASS (30 checks); ECO: three layouts routed or stopped, setup missed, not signed off
-     - release +0.074; ECO -1.880 (first), -0.58 (third, flag 2)
-     - ECO -17.99 (first), -0.69 (third)
-     - +0.060 (ff), release
+   * - `r26 <r26_eco1.rst>`_ release 1.0 rebuilt and signed off; ECO 1 on its final layout, release 1.1
+     - release: SIGNOFF PASS (30 checks); ECO fifth layout: SIGNOFF PASS (31 checks), release run SIGNOFF PASS (32 checks)
+     - release +0.074; ECO -1.880 (first), -0.58 (third, flag 2), +0.040 (fourth), +0.007 (fifth)
+     - ECO -17.99 (first), -0.69 (third), 0 (fourth, fifth)
+     - +0.060 (ff), release and fifth
      - 65 (first route)
      - 0 (router, release and ECO)
-     - ECO: 25 cells added (first), 36 (third)
+     - ECO: 25 cells added (first), 36 (third, fourth), 37 (fifth; 602 nets rerouted)

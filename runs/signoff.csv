@@ -18,3 +18,22 @@ alnilam_cf,setup_slack_ns,0.073668
 alnilam_cf,synth_cells,43142
 alnilam_cf,timed_endpoints,45298
 alnilam_cf,wire_length_um,2.58825e+06
+alnilam_cf_eco1,bench_cycles,6695
+alnilam_cf_eco1,bench_events_per_cycle,8
+alnilam_cf_eco1,bench_latency_max_cycles,10
+alnilam_cf_eco1,bench_latency_min_cycles,10
+alnilam_cf_eco1,bench_workload_end_ns,83778.7
+alnilam_cf_eco1,bench_workload_start_ns,47790.7
+alnilam_cf_eco1,cell_area_um2,423910
+alnilam_cf_eco1,core_area_um2,2.65304e+06
+alnilam_cf_eco1,die_area_um2,2.68737e+06
+alnilam_cf_eco1,excepted_endpoints,156
+alnilam_cf_eco1,exceptions,9
+alnilam_cf_eco1,hold_slack_ns,0.060192
+alnilam_cf_eco1,max_delays_ns,6
+alnilam_cf_eco1,period_ns,12
+alnilam_cf_eco1,power_mw,116.515
+alnilam_cf_eco1,setup_slack_ns,0.006796
+alnilam_cf_eco1,synth_cells,43325
+alnilam_cf_eco1,timed_endpoints,45322
+alnilam_cf_eco1,wire_length_um,2.59307e+06

@@ -28,8 +28,8 @@ reason = "ECO 1 adds the error flags' gathering registers and their gates in fre
 # cells and not counted here, and the fillers that give way are the only
 # cells of the start that go. nets_rerouted counts the change's own 63 nets
 # (new, or their pins changed) and the neighbours that the detailed router
-# moves to clear its violations around them: 750 in the layout that is
-# signed off (687 neighbours). The clock trunk and band nets are held and
+# moves to clear its violations around them: 602 in the layout that is
+# signed off (539 neighbours). The clock trunk and band nets are held and
 # keep their wires (make eco1-clock-wires).
 [[goal]]
 figure = "cells_added"
@@ -45,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 750
+max = 602
 
 # MODES
 # The patched copy's constraints: release 1.0's, with its port reference

@@ -7,42 +7,78 @@ cluster's order from its background rate in the frame gap, and passes every
 completed group to the histogram engine exactly ten clk_core cycles after the
 event that completed it. It is one flat sky130hd block with eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` memories, built from SystemVerilog to GDS here, for 83.3 MHz at ss (1.60 V,
-100 C). ECO 1 changes its error flags on the signed-off layout, so that
-`stat_error` reports the flags of the last frame period.
+100 C). Release 1.1 is release 1.0's signed-off layout with ECO 1, a
+scripted change that makes `stat_error` report the flags of the last frame
+period.
 
-![Floorplan of release 1.0: SRAM rows north and south, the eight lanes beside them, the input stage at the west edge, the threshold unit in the central band and the output stage at each lane's east end](runs/layout_floorplan.png)
+![Floorplan of release 1.1: SRAM rows north and south, the eight lanes beside them, the input stage at the west edge, the threshold unit in the central band and the output stage at each lane's east end](runs/layout_floorplan.png)
 
 The picture shades the placed cells by unit and leaves the routing out. It
-was drawn from the placed database of release 1.0's rebuild (runs/r25);
-`make picture` draws it from the released block's final DEF, and the routed
-block is `runs/layout_routed.png`.
+was drawn by `make picture` from release 1.1's final DEF (runs/r26); the
+routed block of release 1.0 is `runs/layout_routed.png`.
 
 ## Status
 
-ECO 1 is **routed but not signed off**: its layout misses setup, and release 1.1 is not made.
-ECO 1 makes `stat_error` report the flags of the last frame period
-(interface note, section "Error flags"). Its RTL and test change is a patch
+Release 1.1 is **signed off**. It is release 1.0's final layout with ECO 1,
+which makes `stat_error` report the flags of the last frame period
+(interface note, section "Error flags"). The RTL and test change is a patch
 (`eco/eco1/eco1.patch`) that `make eco1-source` applies to a copy of the
-tree, its script (`eco/eco1/eco1.tcl`) edits release 1.0's final database,
-and `signoff/alnilam_cf_eco1.toml` signs it off with the specification's
+tree; the script `eco/eco1/eco1.tcl` edits release 1.0's final database:
+37 cells in free sites (four gathering flops with their hold multiplexers
+and clear gates, 12 gates of the obeyed frame start, the period-end gate,
+11 tap buffers and one wire driver), no start cell removed, moved or
+resized, 63 nets of its own routed again and 539 neighbours moved by the
+router, the clock trunk and band nets held with their wires. Its
+configuration `signoff/alnilam_cf_eco1.toml` holds the specification's
 limits for it, a `[frozen]` table with release 1.0's final layout as the
-start, and its own goals. On the patched RTL all twelve bench runs pass,
-coverage is 100% of lines and branches, and 27 of 30 mutants and 18 of 20 in
-control are caught. Release 1.0 was rebuilt from an empty folder and signed
-off again with r24's figures (runs/r26). The ECO's first layout on it
-routed clean, kept the clock trunk and band nets' wires and passed the
-frozen check (25 cells added, none moved, 766 nets rerouted), but missed
-setup by 1.880 ns at ss: the copied gates of the obeyed frame start were
-strung over 400 um and loaded `offered_ready_q` directly. The script now
-reads the registers through tap buffers beside them and gives the gates the
-size 4 (36 cells). Its latest layout routed clean, kept the trunk wires and
-passed the frozen check (36 cells added, none moved, 686 nets rerouted), and
-the obeyed-frame-start path now meets setup, but flag 2 misses by 0.58 ns
-at ss: its new hold multiplexer and clear gate stood at the centre of their
-pins, 150 to 210 um from the flag's own next-state gate, which now drives
-them. The script now places them beside the flag; that layout had not been
-routed when this was written, so ECO 1 has no sign-off run, views or
-own-check figures yet (runs/r26).
+start, and goals on the change's counts. On that layout
+`signoff run signoff/alnilam_cf_eco1.toml -j 8 --record` (`make
+eco1-signoff`) gave `SIGNOFF PASS alnilam_cf_eco1: 31 passed; not
+applicable: levels, faults, record`, and the release run is in the Release
+section. Equivalence of the ECO's final netlist with the patched RTL, the
+patched bench on that netlist, DRC, LVS and every timing check passed.
+Release 1.0's and the ECO's benches each fail on the other's final netlist
+(`make eco1-both-ways`), and the clock trunk and band nets keep release
+1.0's wires (`make eco1-clock-wires`). The LEF and the three SDCs built
+from the ECO's layout are byte for byte release 1.0's; its Liberty models
+are in `views/eco1/` and its port tables in
+`doc/integration_tables_eco1.rst` (runs/r26).
+
+| Target | Limit | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Frozen layout | ports, pins, order, outline, placement kept | kept; 37 cells added, 0 removed, 0 moved, 0 resized | - |
+| Nets rerouted (goal) | at most 602 | 602 (63 of the change) | - |
+| Bench on RTL and both netlists | every run passes | 17 of 17, gatesim 24 of 24 | 17 of 17, 24 of 24 |
+| Throughput, latency | 8 events per cycle, exactly 10 cycles | 8.000, 10 to 10 | the same |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Mutants | 85% overall, 70% in control | 90.0% and 90.0% | 93.3% and 90.0% |
+| Equivalence, crossings, constraints | pass | pass | pass |
+| Setup, high mode | WNS >= 0 | +0.007 ns at ss, +2.637 at tt, +3.611 at ff | +0.074 ns at ss |
+| Setup, low and shift modes | WNS >= 0 | +3.829 ns at ss | +3.830 ns at ss |
+| Hold, every mode and corner | >= 0 | +0.060 ns worst (ff) | +0.060 ns |
+| Clock-pin slew at tt | <= 150 ps | 125.7 ps | 125.7 ps |
+| clk_core insertion delay (own script, extracted) | <= 3.5 ns | 3.438 ns at ss, 1.268 ns at ff | 3.438 ns, 1.269 ns |
+| Skew with the SRAM clock pins (own script, extracted) | <= 0.6 ns | 0.504 ns at ss, 0.159 ns at ff | 0.505 ns, 0.159 ns |
+| Router violations, DRC (deck), LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Antennas, slew and capacitance | 0, within limits | 0, no miss | 0, no miss |
+| Static IR drop | <= 3% per rail | 0.59% (10.70 mV) | 0.59% (10.70 mV) |
+| Power, high mode (workload, tt) | estimate | 116.5 mW | 116.5 mW |
+| Utilization of the placeable area (own script) | - | 46.0% of 921,875 um2 | 45.9% |
+| Scan chains (own script) | every chain shifts | 16 chains, 6,092 flops, pass | 16 chains, 6,088 flops, pass |
+| Four-state reset (own script) | no unknown control output | pass | pass |
+| Source switch, clk_core phases (own script) | >= 6.0 ns | 6.000 ns zero-delay; extracted 5.979 / 6.021 ns at ss | 6.000 ns zero-delay |
+
+Release 1.1's figures come from the ECO's sign-off run and own checks of
+r26; release 1.0's are r24's, which r26's rebuild of it gave again. The
+worst setup path of release 1.1, +0.007 ns, is a path of release 1.0's
+(`u_input_stage.event_time[55]` to lane 3's `head_state[9]`) that no new
+cell is on, whose nets the router moved while it routed the change; it
+meets the target with 7 ps where release 1.0 had 74. The ECO's constraints
+keep release 1.0's port reference registers by name (the four new sinks
+move the mean clock arrival by under 1 ps), so that its hand-off SDCs stay
+release 1.0's. `stat_error` now leaves a register of its own, whose latest
+clock-to-output at ss in the high mode reads 5.693 ns against release 1.0's
+5.620 ns (port tables).
 
 Release 1.0 is **signed off**. `make signoff` from an empty build folder,
 with the committed files of commit be55ed1 (every flow input is unchanged
@@ -120,11 +156,50 @@ repeaters in r24) are within both.
 
 ## Release
 
-Release 1.1, release 1.0's layout with ECO 1, is not made: ECO 1 has no
-routed, signed-off layout yet (Status). It will be made as 1.0 was, by
-`make signoff` from an empty build folder, which now signs off both
-configurations and runs the own checks on both, followed by
-`signoff run signoff/alnilam_cf_eco1.toml --release`.
+Release 1.1 is release 1.0's layout with ECO 1, made from the fifth ECO
+layout of run r26.
+
+- **Commit of the figures**: RELEASE11_COMMIT. Its committed files, with
+  release 1.0's final database built from them, give the ECO's database,
+  views and sign-off run; no flow input of release 1.0 changed since be55ed1,
+  and the ECO's inputs are those of this commit.
+- **How it was built**: the build folder was empty when release 1.0's
+  rebuild started (r26). Make reached release 1.0's final database after
+  8 h 06 min of running over two sessions, redoing each stopped stage from
+  its content stamps, and release 1.0's sign-off run (`make
+  release-signoff`: `SIGNOFF PASS alnilam_cf: 30 passed`, figures equal to
+  r24's) and its own checks ran on it. ECO 1's stage then ran on that
+  database with the committed script (`make eco1-views-stage`, 47 minutes
+  for the script, then the final stage, extraction, GDS and views), and
+  `make eco1-signoff` signed it off and ran its own checks. `make signoff`
+  runs these same targets in this order; it was not run as one command
+  from the empty folder, which on this machine takes longer than a session
+  (Use).
+- **Views**: release 1.0's LEF abstract and SDCs in `views/` stand for both
+  releases (sign-off's rebuilt check of the ECO compared them with the ones
+  built from its layout: equal); the ECO's Liberty models
+  `views/eco1/alnilam_cf_MODE_CORNER.lib` for the three modes at
+  `ss_100C_1v60` and `ff_n40C_1v95`; the port tables in
+  `doc/integration_tables_eco1.rst`. The GDS, netlists and SPEF are built by
+  `make views` into `build/eco1/flow/views/` and not committed.
+- **Whole sign-off run** (`make eco1-signoff`): `SIGNOFF PASS alnilam_cf_eco1:
+  31 passed; not applicable: levels, faults, record`.
+- **Release run** (`signoff run signoff/alnilam_cf_eco1.toml --release` on
+  the same layout, its own output folder): `SIGNOFF PASS alnilam_cf_eco1:
+  32 passed; not applicable: levels, faults`. Its record check compared 21
+  figures with `runs/signoff.csv` as the recorded run wrote it. Nothing is
+  open in the ECO's configuration, and `signoff/pending` does not exist.
+- **Own checks** (`make eco1-own-checks`, from the patched copy, on the
+  ECO's final database and chain record) all pass: insertion 2.934 / 3.196 /
+  3.438 ns and skew 0.504 ns at ss (high mode), 0.159 ns at ff; utilization
+  46.0%; scan shift on 16 chains (6,092 flops, 447 shift cycles); the
+  four-state reset; the switch without delays (no phase under 6.000 ns) and
+  with the extracted clock path (5.979 / 6.021 ns at ss, 5.991 / 6.009 ns at
+  ff, the same around the switches as in steady running).
+- **Open items that sign-off does not judge**: the worst setup path keeps
+  7 ps; the router moved 539 neighbours of the change's 63 nets, since the
+  change strips whole nets that only gain a pin (runs/r26); and release
+  1.0's open items below.
 
 Release 1.0 is made from the layout of run r24.
 
