@@ -159,7 +159,7 @@ repeaters in r24) are within both.
 Release 1.1 is release 1.0's layout with ECO 1, made from the fifth ECO
 layout of run r26.
 
-- **Commit of the figures**: RELEASE11_COMMIT. Its committed files, with
+- **Commit of the figures**: b17ae7e. Its committed files, with
   release 1.0's final database built from them, give the ECO's database,
   views and sign-off run; no flow input of release 1.0 changed since be55ed1,
   and the ECO's inputs are those of this commit.
