@@ -150,26 +150,23 @@ gds: $(BUILD)/6_final.gds
 # The whole sign-off run on the final layout, then the project's own checks
 # of what it does not measure. Both run, and either failing fails the target.
 # Up to three jobs run side by side, so that the two extractions of each late
-# ECO round run together and release 1.0 is signed off and checked while ECO 1
-# is applied to its layout. ECO 1 is signed off and checked last, so that the
-# two recorded runs never write runs/signoff.csv at the same time.
+# ECO round run together.
 LAYOUT_JOBS = 3
 
 .PHONY: signoff release-signoff layouts
 layouts:
-	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(BUILD)/6_final.gds views-stage eco1-views-stage
+	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(BUILD)/6_final.gds views-stage
 
 release-signoff: $(BUILD)/6_final.gds views-stage
 	status=0; signoff run signoff/alnilam_cf.toml -j $(THREADS) --record 2>&1 | tee build/signoff.log || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 signoff:
-	status=0; $(MAKE) --no-print-directory -k -j$(LAYOUT_JOBS) release-signoff eco1-views-stage || status=1; \
-		$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) layouts
+	$(MAKE) --no-print-directory release-signoff
 
 include scripts/own_checks.mk
 include scripts/views.mk
-include eco/eco1/eco1.mk
 
 # TIMING BY MODE
 # Setup at ss after placement, one session a mode.
@@ -206,14 +203,14 @@ clean:
 # What CI runs. The function checks, the model and the flow through global
 # placement are independent and run side by side; each leaves a verdict file.
 TESTS = build/tests
-TEST_PARTS = signoff-function model-tests flow-checks own-scripts eco1-function
+TEST_PARTS = signoff-function model-tests flow-checks own-scripts
 
 .PHONY: test picture $(TEST_PARTS)
 
 test:
 	rm -rf $(TESTS)
 	mkdir -p $(TESTS)
-	-$(MAKE) --no-print-directory -j5 $(TEST_PARTS)
+	-$(MAKE) --no-print-directory -j4 $(TEST_PARTS)
 	$(PYTHON) scripts/test_summary.py $(TESTS) $(TEST_PARTS)
 
 signoff-function:
@@ -228,24 +225,16 @@ flow-checks:
 	( $(MAKE) --no-print-directory ci-flow && signoff run signoff/alnilam_cf.toml --early $(BUILD)/6_global_place.odb ) \
 		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
 
-# ECO 1 on its patched copy: the locked limits, design.json and the bench,
-# and the copy's model tests
-eco1-function:
-	( $(MAKE) --no-print-directory eco1-source \
-		&& signoff run signoff/alnilam_cf_eco1.toml --only lock,design,bench --out $(TESTS)/eco1 \
-		&& cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider model/tests ) \
-		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
-
 own-scripts:
 	( python3 tests/switch/run_switch.py && python3 tests/reset4state/run_reset4state.py ) \
 		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
 
 # LAYOUT PICTURES
-# The routed block of release 1.0 as cell and SRAM outlines with its signal
-# wires, and, for the README, the released block's floorplan: SRAM rows and
-# standard cells shaded by unit, without routing.
-PICTURE_DEF = $(ECO1_BUILD)/6_final.def
-picture: $(BUILD)/6_final.odb $(ECO1_BUILD)/6_final.odb
+# The routed block as cell and SRAM outlines with its signal wires, and, for
+# the README, its floorplan: SRAM rows and standard cells shaded by unit,
+# without routing.
+PICTURE_DEF = $(BUILD)/6_final.def
+picture: $(BUILD)/6_final.odb
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(BUILD)/6_final.def -rd routed=1 -rd image=runs/layout_routed.png
 	$(PYTHON) scripts/floorplan_image.py $(PICTURE_DEF) runs/layout_floorplan.png $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 		$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(MACROS)/$(SRAM).lef

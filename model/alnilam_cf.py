@@ -147,7 +147,9 @@ class Filter:
         self.frame_open = False
         self.frame_end = None
         self.stat_error = 0
-        self.errors_pending = []
+        self.gathered = 0
+        self.word_errors = 0
+        self.reports_pending = []
         self.outputs = {}
         self.lanes = [Lane(self.sort_depth) for _ in range(LANES)]
         self.words = [[[0, 0, 0, ORDER_RESET] for _ in range(CLUSTERS)] for _ in range(LANES)]  # first, count, background, order
@@ -177,8 +179,8 @@ class Filter:
             self.frame_open = False
 
         # PORT OUTPUTS
-        while self.errors_pending and self.errors_pending[0][0] <= cycle:
-            self.stat_error |= self.errors_pending.pop(0)[1]
+        while self.reports_pending and self.reports_pending[0][0] <= cycle:
+            self.stat_error = self.reports_pending.pop(0)[1]
         completions = self.outputs.pop(cycle, {})
         result = {
             "tdc_ready": int(state != "sweep"),
@@ -225,8 +227,15 @@ class Filter:
                 errors |= ERROR_LATE
                 continue
             lane.accept(cycle, timestamp, (cluster[lane_index] & 0xFF, spad[lane_index] & 0xF))
-        if errors:
-            self.errors_pending.append((cycle + 2, errors))
+
+        # ERROR FLAGS
+        # An obeyed frame start ends the period. The flags of its own words
+        # belong to the period it ends and show from two cycles later.
+        self.word_errors = errors
+        self.gathered |= errors
+        if state == "gap" and self.frame_open:
+            self.reports_pending.append((cycle + 2, self.gathered))
+            self.gathered = 0
 
         # EDGE
         if self.frame_end is not None:
@@ -238,6 +247,14 @@ class Filter:
                 self._sweep()
         self.cycle = cycle + 1
         return result
+
+    def dropped_words(self):
+        """Words offered while tdc_ready was 0 in cycles that the model does not step.
+
+        These are the initialization after a reset and a source switch. They set
+        flag 0 in the current period.
+        """
+        self.gathered |= ERROR_NOT_READY
 
     def _packet(self, cluster, spad, time, state):
         word = (cluster & 0xFF) << 18 | (spad & 0xF) << 14 | (time & TIME_MASK)

@@ -54,11 +54,14 @@ module input_stage (
   logic [7:0]   event_word;
   logic         accepting;
   logic         frame_error;
+  logic         frame_obeyed;      // frame start accepted in the gap state
+  logic [3:0]   error_set;
   logic [6:0]   window_shadow_q;
   logic [15:0]  target_shadow_q;
   logic [6:0]   window_active_q;
   logic [15:0]  target_active_q;
-  logic [3:0]   error_q;
+  logic [3:0]   error_q;           // gathered in the current frame period
+  logic [3:0]   report_q;          // gathered in the last complete period
 
   // PORT REGISTERS
   always_ff @(posedge clk) begin
@@ -147,17 +150,32 @@ module input_stage (
   assign target = target_active_q;
 
   // ERROR FLAGS
+  // An obeyed frame start ends the period: the flags of its own word are
+  // reported with the period it ends, and gathering restarts after it.
+  assign frame_obeyed = start_packet & ~frame_error;
+  assign error_set[0] = (|valid_q) & ~offered_ready_q;
+  assign error_set[1] = (|event_word) & offered_ready_q & ~accepting;
+  assign error_set[2] = |(event_late & event_valid);
+  assign error_set[3] = (window_packet & ~window_in_range) | frame_error;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       error_q <= '0;
+    end else if (frame_obeyed) begin
+      error_q <= '0;
     end else begin
-      error_q[0] <= error_q[0] | ((|valid_q) & ~offered_ready_q);
-      error_q[1] <= error_q[1] | ((|event_word) & offered_ready_q & ~accepting);
-      error_q[2] <= error_q[2] | (|(event_late & event_valid));
-      error_q[3] <= error_q[3] | (window_packet & ~window_in_range) | frame_error;
+      error_q <= error_q | error_set;
     end
   end
 
-  assign stat_error = error_q;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_q <= '0;
+    end else if (frame_obeyed) begin
+      report_q <= error_q | error_set;
+    end
+  end
+
+  assign stat_error = report_q;
 
 endmodule

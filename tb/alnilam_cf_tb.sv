@@ -134,6 +134,17 @@ module alnilam_cf_tb;
   // BENCH STATE
   logic [255:0] command [COMMAND_LIMIT];
   string test_name;
+
+  // The cases lie beside the bench's own folder, so that a copy of the tree
+  // runs its own cases from any working folder.
+  function automatic string case_folder();
+    string source = `__FILE__;
+    int slash = -1;
+    for (int index = 0; index < source.len(); index++)
+      if (source[index] == "/")
+        slash = index;
+    return {source.substr(0, slash), "../tests/cases/"};
+  endfunction
   int position;
   int command_count;
   bit figures;
@@ -419,17 +430,15 @@ module alnilam_cf_tb;
   task automatic await_segment(input realtime release_time, input realtime outputs_from, input bit words,
                                output int init_edges);
     int edges;
-    realtime error_quiet_until;
     edges = 0;
-    error_quiet_until = 1.0e30;
     forever begin
       wait_core_edge();
       edges++;
       if ($realtime >= outputs_from) begin
         check_hist_zero("during reset and initialization");
-        if ($realtime < error_quiet_until && stat_error !== 4'b0000) begin
+        if (stat_error !== 4'b0000) begin
           mismatch("stat_error", 128'(0), 128'(stat_error));
-          fail("stat_error not cleared by reset");
+          fail("stat_error not 0 from reset to the first frame start");
         end
       end
       if (tdc_ready === 1'b1 && clk_sel_ack === clk_sel)
@@ -438,8 +447,6 @@ module alnilam_cf_tb;
         fail("filter did not return to tdc_ready after reset");
       if (words && tdc_ready === 1'b0 && edges >= 20 && edges < 150 && $realtime >= outputs_from) begin
         drive_noise();
-        if (error_quiet_until > 1.0e29)
-          error_quiet_until = $realtime;
       end else begin
         drive_idle();
       end
@@ -590,7 +597,7 @@ module alnilam_cf_tb;
     int direction;
     bit fell;
     bit reversed;
-    bit errors_free;
+    bit start_offered;
 
     if (clk_sel_ack !== clk_sel)
       fail("switch requested while another is in progress");
@@ -609,13 +616,13 @@ module alnilam_cf_tb;
     last_ack = clk_sel_ack;
     fell = 0;
     reversed = 0;
-    errors_free = !words;
+    start_offered = 0;
 
     forever begin
       wait_core_edge();
       edges++;
       check_hist_zero("during a source switch");
-      if (errors_free && (stat_error & ~expected_dont_care) !== (expected_error & ~expected_dont_care)) begin
+      if ((stat_error & ~expected_dont_care) !== (expected_error & ~expected_dont_care)) begin
         mismatch("stat_error", 128'(expected_error), 128'(stat_error));
         fail("stat_error changed during a source switch");
       end
@@ -648,10 +655,18 @@ module alnilam_cf_tb;
         break;
       if ($realtime - start > SWITCH_TIMEOUT_NS)
         fail("source switch did not complete");
-      if (words && fell && tdc_ready === 1'b0)
+      // Only the first words reach the input register before the old
+      // source stops, so the first of them is always a frame start.
+      if (words && fell && tdc_ready === 1'b0) begin
         drive_noise();
-      else
+        if (!start_offered) begin
+          tdc_cfg = 1'b1;
+          tdc_cluster[7:0] = 8'h00;
+          start_offered = 1;
+        end
+      end else begin
         drive_idle();
+      end
     end
     drive_idle();
     if (reverse >= 4 ? ack_changes != 0 && ack_changes != 2 : ack_changes != (reverse == 0 ? 1 : 2))
@@ -783,10 +798,10 @@ module alnilam_cf_tb;
     // CASE FILE
     for (int index = 0; index < 2; index++)
       command[index] = '0;
-    $readmemh({"tests/cases/", test_name, ".hex"}, command);
+    $readmemh({case_folder(), test_name, ".hex"}, command);
     word = command[0];
     if (word[255:248] != OP_HEADER || word[239:208] != MAGIC)
-      fail({"cannot read tests/cases/", test_name, ".hex"});
+      fail({"cannot read ", case_folder(), test_name, ".hex"});
     command_count = int'(word[31:0]);
     figures = word[FLAG_FIGURES];
     if (command_count < 3 || command_count > COMMAND_LIMIT || command[command_count - 1][255:248] != OP_END)

@@ -81,7 +81,7 @@ def pack(values, width):
 class Record:
     """One clk_core cycle: the words on the pins and the outputs the model expects."""
 
-    def __init__(self, cycle, state, valid, cluster, spad, time, cfg, out, error, dont_care, measure):
+    def __init__(self, cycle, state, valid, cluster, spad, time, cfg, out, measure):
         self.cycle = cycle
         self.state = state
         self.valid = valid
@@ -90,8 +90,7 @@ class Record:
         self.time = time
         self.cfg = cfg
         self.ready = out["tdc_ready"]
-        self.error = error
-        self.dont_care = dont_care
+        self.error = out["stat_error"]
         self.hist = (out["hist_valid"], out["hist_cluster"], out["hist_time"], out["hist_count"])
         self.measure = measure
         self.marks = 0
@@ -110,7 +109,7 @@ class Record:
         return any(self.hist[0])
 
     def state_word(self):
-        return command(OP_STATE, payload=self.ready << 236 | self.error << 232 | self.dont_care << 228)
+        return command(OP_STATE, payload=self.ready << 236 | self.error << 232)
 
     def hist_word(self, flags=0, offset=0):
         valid, cluster, time, count = self.hist
@@ -136,8 +135,6 @@ class Case:
         self.items = [("command", command(OP_POWER_UP, payload=int(pll) | select << 1), True)]
         self.records = {}
         self.seen = [0] * LANES
-        self.mask = 0
-        self.dont_care = 0
         self.allowed = 0
         self.figures = figures
         self.select = select
@@ -170,14 +167,13 @@ class Case:
         out = self.model.step(valid, cluster, spad, time, cfg)
         if any(valid) and not out["tdc_ready"] and not drop:
             raise AssertionError(f"{self.name}: word offered while tdc_ready is 0 in cycle {cycle}")
-        unexpected = out["stat_error"] & ~self.allowed
+        unexpected = self.model.word_errors & ~self.allowed
         if unexpected:
-            raise AssertionError(f"{self.name}: unexpected stat_error {out['stat_error']:#x} in cycle {cycle}")
+            raise AssertionError(f"{self.name}: words of cycle {cycle} set unexpected flags {unexpected:#x}")
         for lane in range(LANES):
             if out["hist_valid"][lane]:
                 self.outputs.append((lane, out["hist_cluster"][lane], out["hist_time"][lane], out["hist_count"][lane]))
-        record = Record(cycle, state, valid, cluster, spad, time, cfg, out, out["stat_error"] | self.mask,
-                        self.dont_care, measure)
+        record = Record(cycle, state, valid, cluster, spad, time, cfg, out, measure)
         self.records[cycle] = record
         self._collect()
         return record
@@ -232,8 +228,8 @@ class Case:
                    | core_cycles << 8 | clock_ns << 24 | len(alternatives) << 40)
         self.items.append(("reset", command(OP_RESET, payload=payload), first, alternatives))
         self._fresh_model()
-        self.mask = NOT_READY if words else 0
-        self.dont_care = OUTSIDE if words else 0
+        if words:
+            self.model.dropped_words()
         self.allowed = 0
         if select is not None:
             self.select = select
@@ -247,8 +243,7 @@ class Case:
         if not reverse:
             self.select ^= 1
         if words:
-            self.mask |= NOT_READY
-            self.dont_care |= OUTSIDE
+            self.model.dropped_words()
 
     def race(self, early):
         assert self.state() == "gap"
@@ -268,8 +263,6 @@ class Case:
         payload = int(core) | int(clock) << 1 | step_ns << 8
         self.items.append(("command", command(OP_LOOP_BEGIN, payload=payload), True))
         self._fresh_model()
-        self.mask = 0
-        self.dont_care = 0
         template(self)
         self.items.append(("command", command(OP_LOOP_END), True))
 
@@ -279,6 +272,15 @@ class Case:
 
     def frame_end(self, events=None):
         record = self.step(events, (FRAME_END, 0))
+        return record.cycle
+
+    def close_period(self, events=None):
+        """Ends the frame period with an obeyed frame start, from any state, and shows its report."""
+        if self.state() == "open":
+            self.frame_end()
+        self.to_gap()
+        record = self.frame_start(events)
+        self.idle(3)
         return record.cycle
 
     def empty_frame(self):
@@ -368,7 +370,7 @@ class Case:
             if item[0] == "reset":
                 flush()
                 _, word, first, alternatives = item
-                if (first.ready, first.error, first.dont_care) != last_state:
+                if (first.ready, first.error) != last_state:
                     words.append(first.state_word())
                 if first.hist_any:
                     words.append(first.hist_word())
@@ -378,7 +380,7 @@ class Case:
                 last_state = None
                 continue
             record = item[1]
-            state = (record.ready, record.error, record.dont_care)
+            state = (record.ready, record.error)
             if state != last_state:
                 flush()
                 words.append(record.state_word())
@@ -680,6 +682,9 @@ def run_frames():
     arrivals = [schedule(rng, stream, list(range(len(stream))), "max") for stream in streams]
     arrivals[0] = [(offset, event) for offset, event in arrivals[0] if offset != 36]
     case.play(arrivals, packets={36: (FRAME_END, 0)})
+
+    # Frame C had no error, so its period reports none.
+    case.close_period()
     case.quiet()
     return case
 
@@ -808,9 +813,27 @@ def run_errors():
         arrivals = [schedule(rng, stream, list(range(count + 4)), "random") for stream in streams]
         case.play(arrivals)
 
-    # Bit 0: packets offered during the sweep are dropped.
+    # Periods in a row with different flags. The first ends with an event in
+    # the cycle before its start, the second starts with a bad window packet
+    # in the cycle after it.
+    case.allowed = OUTSIDE | PACKET
+    case.idle(3)
+    case.step(packet=(WINDOW, 2))
+    case.idle(3)
+    case.step({3: (100, 10, 1)})
     case.frame_start()
+    case.allowed = PACKET | LATE
+    case.step(packet=(WINDOW, 70))
     traffic()
+    case.step({6: (50, 30, 2)})
+    traffic(30, 600)
+    case.frame_end()
+    case.close_period()
+
+    # Bit 0: words offered during the sweep are dropped, and the dropped frame
+    # start ends no period.
+    case.allowed = 0
+    traffic(30, 1100)
     case.frame_end()
     case.idle(40)
     case.allowed = NOT_READY
@@ -818,10 +841,13 @@ def run_errors():
     case.idle(5)
     case.step(packet=(WINDOW, 5), drop=True)
     case.step(packet=(FRAME_END, 0), drop=True)
+    case.step({lane: (10, lane, 1) for lane in range(1, LANES)}, drop=True)
     case.to_gap()
+    case.allowed = 0
     case.frame_start()
     traffic()
-    case.frame_end()
+    case.close_period()
+    traffic()
     case.quiet()
     case.reset()
 
@@ -835,10 +861,14 @@ def run_errors():
     case.quiet()
     case.reset()
 
-    # Bit 1: events in the frame-start cycle.
+    # Bit 1: events in the frame-start cycle, reported by that start. The
+    # frame after it has no error.
     case.allowed = OUTSIDE
     case.frame_start({lane: (50, lane, 1) for lane in range(1, LANES)})
+    case.allowed = 0
     case.step({lane: (52, lane, 2) for lane in range(LANES)})
+    traffic()
+    case.close_period()
     traffic()
     case.quiet()
     case.reset()
@@ -878,6 +908,7 @@ def run_errors():
     case.step({lane: (301, lane + 16, 5) for lane in range(LANES)})
     case.step({lane: (308, lane + 16, 6) for lane in range(LANES)})
     case.quiet()
+    case.close_period()
     case.reset()
 
     # Bit 3: window packets out of range leave the shadow alone.
@@ -900,8 +931,10 @@ def run_errors():
     case.quiet()
     case.reset()
 
-    # Bit 3: frame packets in the wrong state, which change nothing.
-    for name in ("end_in_gap", "start_in_open", "start_in_closing", "end_in_closing", "end_in_drain"):
+    # Bit 3: frame packets in the wrong state, which change nothing and end
+    # no period.
+    for name in ("end_in_gap", "start_in_open", "start_in_closing", "end_in_closing", "start_in_drain",
+                 "end_in_drain"):
         case.allowed = 0
         if name == "end_in_gap":
             case.allowed = PACKET
@@ -915,17 +948,21 @@ def run_errors():
             case.allowed = PACKET
             case.frame_start()
             traffic(10, 600)
+            case.close_period()
         else:
             case.frame_start()
             traffic(10)
             case.frame_end()
-            gap = {"start_in_closing": 2, "end_in_closing": 1, "end_in_drain": 8}[name]
+            gap = {"start_in_closing": 2, "end_in_closing": 1, "start_in_drain": 6, "end_in_drain": 8}[name]
             case.idle(gap - 1)
             case.allowed = PACKET
             if name == "start_in_closing":
                 case.frame_start({lane: (700, lane, 3) for lane in range(1, LANES)})
+            elif name == "start_in_drain":
+                case.frame_start()
             else:
                 case.frame_end({lane: (700, lane, 3) for lane in range(1, LANES)} if gap < 4 else None)
+            case.close_period()
         case.quiet()
         case.reset()
     case.frame_start()
@@ -961,10 +998,19 @@ def measure_switches(case):
     case.idle(4)
 
 
+def errors_at_reset(case):
+    """Traffic with a reported flag and a gathered one, up to the reset that follows."""
+    case.allowed = OUTSIDE | LATE
+    case.frame_start({lane: (10, lane, 1) for lane in range(1, LANES)})
+    group_traffic(case, 60)
+    case.step({5: (0, 9, 3)})
+    group_traffic(case, 30, 2000)
+    assert (case.model.stat_error, case.model.gathered) == (OUTSIDE, LATE)
+
+
 def run_reset_core():
     case = Case("reset_core")
-    case.frame_start()
-    group_traffic(case, 60)
+    errors_at_reset(case)
     case.reset(words=True)
 
     case.frame_start()
@@ -997,8 +1043,7 @@ def run_reset_core():
 
 def run_reset_clock():
     case = Case("reset_clock", pll=False, select=0)
-    case.frame_start()
-    group_traffic(case, 60)
+    errors_at_reset(case)
     case.reset(core=False, clock=True, words=True)
 
     case.frame_start()
@@ -1029,8 +1074,7 @@ def run_reset_clock():
 
 def run_reset_both():
     case = Case("reset_both")
-    case.frame_start()
-    group_traffic(case, 60)
+    errors_at_reset(case)
     case.reset(core=True, clock=True, words=True)
 
     case.frame_start()
@@ -1079,7 +1123,14 @@ def run_switch():
         case.idle(4)
     switch_frame(case, 30)
 
-    # Words offered while the switch holds tdc_ready low.
+    # Words and frame starts offered while the switch holds tdc_ready low are
+    # dropped and end no period. The period before reports flag 1.
+    case.allowed = OUTSIDE
+    case.frame_start({lane: (10, lane, 1) for lane in range(1, LANES)})
+    case.allowed = 0
+    group_traffic(case, 30, 20)
+    case.frame_end()
+    case.to_gap()
     case.switch(words=True)
     case.frame_start()
     group_traffic(case, 30, 20)
@@ -1105,8 +1156,15 @@ def run_sweep():
         streams.append(events)
     length = max(len(stream) for stream in streams) + 4
     assert length < 4500
-    case.frame(streams, "order", packets={2: (WINDOW, 4), 5: (TARGET, 0xFFFF)}, slots=length)
-    case.to_gap()
+    end = case.frame(streams, "order", packets={2: (WINDOW, 4), 5: (TARGET, 0xFFFF)}, slots=length)
+
+    # A frame start in the last sweep cycle is dropped, and the start of the
+    # next frame, in the first gap cycle, reports it.
+    while case.cycle < end + 2095:
+        case.step()
+    case.allowed = NOT_READY
+    case.step(packet=(FRAME_START, 0), drop=True)
+    case.allowed = 0
 
     # Each following frame shows the order of every cluster counted in the
     # frame before, at that frame's window, and counts clusters to the order

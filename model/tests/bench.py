@@ -58,6 +58,26 @@ class Bench:
         self.run_to(cycle + 2096)
         return cycle
 
+    def to_gap(self):
+        """End an open frame, then run to the first gap cycle."""
+        if self.filter.frame_state() == "open":
+            self.frame_end()
+        while self.filter.frame_state() != "gap":
+            self.step()
+
+    def close_period(self, events=None):
+        """Obeyed frame start from any state; return its cycle s, with s+2 stepped."""
+        self.to_gap()
+        start = self.cycle
+        self.frame_start(events)
+        self.idle(2)
+        return start
+
+    def error_free(self):
+        """No flag reported so far, none gathered and none on its way to the report."""
+        pending = any(flags for _, flags in self.filter.reports_pending)
+        return not pending and self.filter.gathered == 0 and not any(out["stat_error"] for out in self.trace)
+
     def completions(self, lane=None):
         found = []
         for cycle, out in enumerate(self.trace):

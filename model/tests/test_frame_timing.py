@@ -53,8 +53,8 @@ def test_frame_start_obeyed_from_first_gap_cycle():
     bench.frame_start()
     bench.idle(2)
     assert bench.filter.frame_state() == "open"
-    assert bench.error(end + 2096) == 0
-    assert bench.error(end + 2097) == 1
+    assert bench.error(end + 2097) == 0
+    assert bench.error(end + 2098) == 1
 
 
 @pytest.mark.parametrize("offset", [0, 1, 2, 3])
@@ -72,7 +72,7 @@ def test_events_after_frame_end_belong_to_frame(offset):
     bench.run_to(end + 20)
     out = bench.trace[end + offset + 10]
     assert (out["hist_valid"][2], out["hist_cluster"][2], out["hist_time"][2], out["hist_count"][2]) == (1, 17, 3000, 2)
-    assert bench.trace[-1]["stat_error"] == 0
+    assert bench.error_free()
 
 
 def test_event_after_closing_dropped():
@@ -84,8 +84,8 @@ def test_event_after_closing_dropped():
     bench.step({2: (17, 5, 3004)})
     bench.run_to(end + 20)
     assert not any(out["hist_valid"][2] for out in bench.trace[end:])
-    assert bench.error(end + 5) == 0
-    assert bench.error(end + 6) == 2
+    start = bench.close_period()
+    assert (bench.error(start + 1), bench.error(start + 2)) == (0, 2)
 
 
 def test_frame_start_cycle_is_outside_frame():
@@ -175,5 +175,5 @@ def test_frame_clears_last_released_and_history():
     bench.frame_start()
     bench.step({2: (11, 3, 3)})
     bench.idle(12)
-    assert bench.trace[-1]["stat_error"] == 0
+    assert bench.error_free()
     assert bench.filter.processed[2][-1]["time"] == 3

@@ -95,6 +95,7 @@ def test_reset_drops_everything():
     idle = [0] * 8
     outputs = [model.step(idle, idle, idle, idle, 0) for _ in range(20)]
     assert all(out["tdc_ready"] == 1 and out["stat_error"] == 0 and not any(out["hist_valid"]) for out in outputs)
+    assert model.gathered == 0
     assert (model.window_shadow, model.window_active, model.target_shadow, model.target_active) == (16, 16, 0x100, 0x100)
     assert model.frame_state() == "gap"
     assert all(order == 5 for lane in range(8) for order in model.orders(lane))
@@ -114,6 +115,6 @@ def test_throughput_twenty_thousand_cycles():
                          [generator.randrange(16) for _ in range(8)], list(clock), 0)
         completions += sum(out["hist_valid"])
     elapsed = time.perf_counter() - begin
-    assert out["stat_error"] == 0
+    assert (out["stat_error"], model.gathered) == (0, 0)
     assert completions > 1000
     assert elapsed < 5.0

@@ -61,7 +61,7 @@ def run(streams, arrange, seed, sort_depth=6, window=None):
     for offset in range(max(schedule) + 1):
         bench.step(schedule.get(offset))
     bench.finish_frame()
-    assert bench.trace[-1]["stat_error"] == 0
+    assert bench.error_free()
     # outputs leave in arrival order, so groups are compared in the order of their completing events
     groups = []
     for lane in range(LANES):
@@ -104,7 +104,7 @@ def test_review_case_repeat_kept_when_delayed():
         bench.idle(12)
         flags = [(item["time"], item["repeat"]) for item in bench.filter.processed[3]]
         assert flags == [(100, False), (102, False), (104, False), (106, False), (110, True)]
-    assert bench.trace[-1]["stat_error"] == 0
+    assert bench.error_free()
 
 
 @pytest.mark.parametrize("sort_depth", range(4, 9))
