@@ -17,6 +17,7 @@ SYNTH_RESULT = $(SYNTH_WORK)/results/sky130hd/alnilam_cf/base/1_2_yosys.v
 export FLOW_HOME PDK_ROOT
 export FLOW_BUILD = $(abspath $(BUILD))
 export FLOW_THREADS = $(THREADS)
+export FLOW_PYTHON = $(PYTHON)
 
 RUN = $(OPENROAD) -no_splash -no_init -exit
 STAMP = $(PYTHON) flow/stamp.py
@@ -55,9 +56,16 @@ $(STAMPS)/synth: $(MACRO_VIEWS) FORCE
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	rm -rf $(SYNTH_WORK)
 	mkdir -p $(SYNTH_WORK) $(LOGS)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(SYNTH_WORK)) \
-		NUM_CORES=$(THREADS) synth 2>&1 | tee $(LOGS)/1_synth.log
+	$(call timed,synth,$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(SYNTH_WORK)) \
+		NUM_CORES=$(THREADS) synth 2>&1 | tee $(LOGS)/1_synth.log)
 	cp $(SYNTH_RESULT) $@
+
+# STAGE TIMES
+# Each stage's wall time, appended to one table per build folder for the run
+# record: name, end (UTC) and seconds.
+TIMES = $(BUILD)/stage_times.txt
+timed = start=$$(date +%s); $(2); status=$$?; \
+	echo "$(1) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start ))" >> $(TIMES); exit $$status
 
 # PHYSICAL STAGES
 # Each stage reads the previous database and writes its own. A fourth
@@ -68,64 +76,54 @@ $(STAMPS)/$(2): $(BUILD)/$(1) $(MACRO_VIEWS) FORCE
 
 $(BUILD)/$(3): $(STAMPS)/$(2)
 	mkdir -p $(LOGS)
-	$(RUN) flow/$(2).tcl 2>&1 | tee $(LOGS)/$(2).log
+	$$(call timed,$(2),$(RUN) flow/$(2).tcl 2>&1 | tee $(LOGS)/$(2).log)
 endef
 
 $(eval $(call stage,1_synth.v,floorplan,2_floorplan.odb))
 $(eval $(call stage,2_floorplan.odb,power_grid,3_power_grid.odb))
 $(eval $(call stage,3_power_grid.odb,taps,4_taps.odb))
 $(eval $(call stage,4_taps.odb,scan_replace,5_scan.odb))
-$(eval $(call stage,5_scan.odb,global_place,6_global_place.odb))
-$(eval $(call stage,6_global_place.odb,repair_place,7_place.odb))
+$(eval $(call stage,5_scan.odb,global_place,6_global_place.odb,flow/spare_cells.tcl))
+$(eval $(call stage,6_global_place.odb,repair_place,7_place.odb,flow/place_util.tcl))
 $(eval $(call stage,7_place.odb,cts_trial,8_cts_trial.odb))
 
 # SCAN, CLOCK TREE AND ROUTING
 $(eval $(call stage,7_place.odb,scan_stitch,7_scan.odb))
 $(eval $(call stage,7_scan.odb,clock_tree,8_cts.odb,flow/tree_util.tcl))
-$(eval $(call stage,8_cts.odb,repair_tree,9_repair.odb,flow/tree_util.tcl))
-$(eval $(call stage,9_repair.odb,global_route,10_groute.odb))
-$(eval $(call stage,10_groute.odb,detail_route,11_route.odb))
+$(eval $(call stage,8_cts.odb,repair_tree,9_repair.odb,flow/tree_util.tcl flow/place_util.tcl))
+$(eval $(call stage,9_repair.odb,global_route,10_groute.odb,flow/place_util.tcl))
+$(eval $(call stage,10_groute.odb,detail_route,11_route.odb,flow/place_util.tcl))
 
 # The detailed router alone runs on all cores but one, a count that is
 # pinned like the others.
 ROUTE_THREADS = 14
 $(BUILD)/11_route.odb: private export FLOW_THREADS = $(ROUTE_THREADS)
 $(eval $(call stage,11_route.odb,fill,12_fill.odb))
-$(eval $(call stage,12_fill.odb,eco,13_eco.odb))
-$(eval $(call stage,13_eco.odb,eco_sizing,14_eco.odb))
 
-# The late ECO rounds, one script run from each round before it and that
-# round's extraction. A third argument gives a round its own setup margin.
+# ECO ROUNDS
+# At most two rounds after the route, each from the layout before it and
+# that layout's own extraction, one corner a session. The third argument
+# names the router's report of the layout that a round starts from.
 define eco_round
 $(STAMPS)/$(2): $(BUILD)/$(1).odb $(BUILD)/spef/$(1)_ss.spef $(BUILD)/spef/$(1)_ff.spef $(MACRO_VIEWS) FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1).odb flow/eco_final.tcl flow/eco_util.tcl $(FLOW_TCL) $(MACRO_VIEWS) $(if $(3),--value=setup_margin=$(3))
+	@$$(STAMP) $$@ $(BUILD)/$(1).odb $(BUILD)/spef/$(1)_ss.spef $(BUILD)/spef/$(1)_ff.spef flow/eco_round.tcl flow/eco_util.tcl \
+		flow/place_util.tcl flow/route_diff.py $(FLOW_TCL) $(MACRO_VIEWS)
 
 $(BUILD)/$(2).odb: $(STAMPS)/$(2)
 	mkdir -p $(LOGS)
-	$(if $(3),FLOW_ECO_SETUP_MARGIN=$(3)) FLOW_ECO_SOURCE=$(1) FLOW_ECO_STAGE=$(2) $(RUN) flow/eco_final.tcl 2>&1 | tee $(LOGS)/eco_final_$(2).log
-
-$(BUILD)/spef/$(2)_%.spef: $(BUILD)/$(2).odb flow/extract.tcl
-	FLOW_STAGE=$(2) FLOW_CORNER=$$* $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$(2)_$$*.log
+	$$(call timed,$(2),FLOW_ECO_SOURCE=$(1) FLOW_ECO_STAGE=$(2) FLOW_ECO_ROUTE_REPORT=$(3)_drc.rpt \
+		$(RUN) flow/eco_round.tcl 2>&1 | tee $(LOGS)/$(2).log)
 endef
-$(eval $(call eco_round,14_eco,15_eco))
-$(eval $(call eco_round,15_eco,16_eco))
-$(eval $(call eco_round,16_eco,17_eco))
-$(eval $(call eco_round,17_eco,18_eco,0.1))
-$(eval $(call eco_round,18_eco,19_eco,0.1))
-$(eval $(call stage,19_eco.odb,final,6_final.odb))
 
-# Each ECO round reads the layout before it extracted, one corner a session.
-$(STAMPS)/eco: $(BUILD)/spef/12_fill_ss.spef $(BUILD)/spef/12_fill_ff.spef
-$(STAMPS)/eco_sizing: $(BUILD)/spef/13_eco_ss.spef $(BUILD)/spef/13_eco_ff.spef
+$(BUILD)/spef/%_ss.spef: $(BUILD)/%.odb flow/extract.tcl
+	$(call timed,extract_$*_ss,FLOW_STAGE=$* FLOW_CORNER=ss $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*_ss.log)
 
-$(BUILD)/spef/12_fill_%.spef: $(BUILD)/12_fill.odb flow/extract.tcl
-	FLOW_STAGE=12_fill FLOW_CORNER=$* $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*.log
+$(BUILD)/spef/%_ff.spef: $(BUILD)/%.odb flow/extract.tcl
+	$(call timed,extract_$*_ff,FLOW_STAGE=$* FLOW_CORNER=ff $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*_ff.log)
 
-$(BUILD)/spef/13_eco_%.spef: $(BUILD)/13_eco.odb flow/extract.tcl
-	FLOW_STAGE=13_eco FLOW_CORNER=$* $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_13_eco_$*.log
-
-$(BUILD)/spef/14_eco_%.spef: $(BUILD)/14_eco.odb flow/extract.tcl
-	FLOW_STAGE=14_eco FLOW_CORNER=$* $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_14_eco_$*.log
+$(eval $(call eco_round,12_fill,13_eco,11_route))
+$(eval $(call eco_round,13_eco,14_eco,13_eco))
+$(eval $(call stage,14_eco.odb,final,6_final.odb))
 
 # GDS
 # Streamed by the flow's own KLayout script, with the kit's cell and SRAM
@@ -140,30 +138,41 @@ $(BUILD)/klayout.lyt: $(MACRO_VIEWS)
 		--reference-dir $(BUILD) --map-files $(wildcard $(PLATFORM_DIR)/*map)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
-	$(KLAYOUT) -zz -rd design_name=alnilam_cf -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_INPUTS)" \
+	$(call timed,gds,$(KLAYOUT) -zz -rd design_name=alnilam_cf -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_INPUTS)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log)
 
 gds: $(BUILD)/6_final.gds
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, then the project's own checks
-# of what it does not measure. Both run, and either failing fails the target.
-# Up to three jobs run side by side, so that the two extractions of each late
-# ECO round run together.
+# The layout, its GDS and views first, up to three stages side by side.
+# Then the whole sign-off run, recorded, beside the project's own checks of
+# what it does not measure, and last the release run in its own folder,
+# whose record check reads what the recorded run wrote. Every step runs, and
+# any failure fails the target.
 LAYOUT_JOBS = 3
+RELEASE_OUT = build/signoff_release
 
-.PHONY: signoff release-signoff layouts
+.PHONY: signoff layouts signoff-record signoff-release
 layouts:
-	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(BUILD)/6_final.gds views-stage
+	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) $(BUILD)/6_final.gds
+	$(call timed,views,$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) views-stage)
 
-release-signoff: $(BUILD)/6_final.gds views-stage
-	status=0; signoff run signoff/alnilam_cf.toml -j $(THREADS) --record 2>&1 | tee build/signoff.log || status=1; \
-		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+signoff-record: $(BUILD)/6_final.gds views-stage
+	$(call timed,signoff_record,signoff run signoff/alnilam_cf.toml -j $(THREADS) --record 2>&1 | tee build/signoff.log)
+
+signoff-release: $(BUILD)/6_final.gds views-stage
+	$(call timed,signoff_release,signoff run signoff/alnilam_cf.toml -j $(THREADS) --release --out $(RELEASE_OUT) 2>&1 \
+		| tee build/signoff_release.log)
 
 signoff:
-	$(MAKE) --no-print-directory -j$(LAYOUT_JOBS) layouts
-	$(MAKE) --no-print-directory release-signoff
+	$(MAKE) --no-print-directory layouts
+	status=0; $(MAKE) --no-print-directory -k -j2 signoff-record own-checks-timed || status=1; \
+		$(MAKE) --no-print-directory signoff-release || status=1; exit $$status
+
+.PHONY: own-checks-timed
+own-checks-timed:
+	$(call timed,own_checks,$(MAKE) --no-print-directory own-checks)
 
 include scripts/own_checks.mk
 include scripts/views.mk

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $root/flow/settings.tcl
+source $root/flow/place_util.tcl
 
 # A route saved by an earlier call on the same global route is a starting
 # point: the router reads its wires and reworks where violations remain.
@@ -26,7 +27,9 @@ if {$resume_digest eq $digest} {
     # listed 910 nets over the ratio on the unrotated rows.
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    hold_sram_pin_nets 0
     repair_antennas -iterations 5 -ratio_margin 30
+    hold_sram_pin_nets 1
     global_connect
     check_placement
     check_antennas -report_file $build/reports/11_antennas_groute.rpt
@@ -78,7 +81,10 @@ write_db $build/11_route.odb
 
 set round 0
 while {$router_violations == 0 && [check_antennas] && $round < 2} {
-    if {[catch {repair_antennas -ratio_margin 10} message]} {
+    hold_sram_pin_nets 0
+    set failed [catch {repair_antennas -ratio_margin 10} message]
+    hold_sram_pin_nets 1
+    if {$failed} {
         utl::warn FLW 65 "antenna repair stopped, the route before it is kept: $message"
         exit 0
     }

@@ -1,8 +1,4 @@
 # ECO SESSION AND ROUTING EDITS
-# Procedures of an ECO round on the routed database. The third round
-# (flow/eco_final.tcl) uses them; the first two rounds (flow/eco.tcl and
-# flow/eco_sizing.tcl) still hold their own copies of the same steps, since
-# editing them would redo their rounds, and move here when they next change.
 
 # The routed stage with its own extraction at ss and ff, timed as sign-off
 # times it: propagated clocks, scan enable held low in the functional modes.
@@ -102,12 +98,13 @@ proc eco_unlock {locked} {
     }
 }
 
-# Nets whose pins changed lose their wires. The trunk-rule clock nets are
-# routed again whole too: left with their wires, three band nets ended an
-# ECO's route with pins not reached (DRT-0206, runs/r21).
+# Nets whose pins changed lose their wires, and their names are returned.
+# The trunk-rule clock nets are routed again whole too: left with their
+# wires, three band nets ended an ECO's route with pins not reached
+# (DRT-0206, runs/r21).
 proc eco_strip_changed {before} {
     set block [ord::get_db_block]
-    set changed 0
+    set changed {}
     dict for {name entries} [eco_net_pins] {
         set net [$block findNet $name]
         if {![dict exists $before $name] || [dict get $before $name] ne $entries || [$net getNonDefaultRule] ne "NULL"} {
@@ -115,10 +112,119 @@ proc eco_strip_changed {before} {
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
-            incr changed
+            lappend changed $name
         }
     }
     return $changed
+}
+
+# Every cell's master, to count the cells that a round adds or resizes.
+proc eco_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc eco_cell_changes {before} {
+    set added 0
+    set resized 0
+    dict for {name master} [eco_masters] {
+        if {![dict exists $before $name]} {
+            incr added
+        } elseif {[dict get $before $name] ne $master} {
+            incr resized
+        }
+    }
+    return [list $added $resized]
+}
+
+# Places in microns.
+proc eco_pin_xy {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# A net over a slew or capacitance limit: its driver is raised to the
+# strongest cell of its function, or, where it has none, a buf_8 repeater is
+# put half way between the driver and the centroid of the loads beyond half
+# the net's reach, and the nearer loads stay on the driver. Returns raised,
+# split or kept.
+proc eco_mend_net {stage net index} {
+    set name [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        utl::warn FLW 105 "$name: no single driving cell pin, left as it is"
+        return kept
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[string match "clk_*" [$inst getName]]} {
+        utl::warn FLW 106 "$name: driven by the clock tree's [$inst getName], left to the tree"
+        return kept
+    }
+    set target ""
+    if {![[$inst getMaster] isBlock]} {
+        set target [eco_strongest $master]
+    }
+    if {$target ne "" && $target ne $master} {
+        replace_cell $cell $target
+        utl::info FLW 107 "$name: driver [$inst getName] $master to $target"
+        return raised
+    }
+    lassign [eco_pin_xy $driver] dx dy
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set reach 0.0
+    set distance [dict create]
+    foreach load $loads {
+        lassign [eco_pin_xy $load] lx ly
+        set d [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        dict set distance [get_full_name $load] $d
+        set reach [expr {max($reach, $d)}]
+    }
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+        if {[dict get $distance [get_full_name $load]] > $reach / 2} {
+            lappend far $load
+            lassign [eco_pin_xy $load] lx ly
+            set sx [expr {$sx + $lx}]
+            set sy [expr {$sy + $ly}]
+        }
+    }
+    set count [llength $far]
+    if {!$count} {
+        utl::warn FLW 112 "$name: no load beyond half the reach, left as it is"
+        return kept
+    }
+    set x [expr {($dx + $sx / $count) / 2}]
+    set y [expr {($dy + $sy / $count) / 2}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -load_pins $far -location [list $x $y] \
+        -buffer_name eco_${stage}_repeater_$index -net_name eco_${stage}_repeater_net_$index
+    utl::info FLW 108 [format "%s: buf_8 repeater at (%.1f, %.1f) um before %d of %d loads, reach %.0f um" \
+        $name $x $y $count [llength $loads] $reach]
+    return split
+}
+
+# The round's figures, one per line, for the run record.
+proc eco_write_record {stage figures} {
+    global build
+    set channel [open $build/reports/${stage}_record.txt w]
+    foreach {key value} $figures {
+        puts $channel "$key $value"
+    }
+    close $channel
+    utl::info FLW 134 "$stage: $figures"
 }
 
 # Diodes and a route, repeated while the checker still counts a violation,
@@ -130,7 +236,9 @@ proc eco_repair_antennas {stage rounds margin} {
     while {[set left [check_antennas -report_file $report]] > 0 && $round < $rounds} {
         incr round
         utl::info FLW 102 "antenna repair $round of $rounds: $left nets over the ratio"
+        hold_sram_pin_nets 0
         repair_antennas -ratio_margin $margin
+        hold_sram_pin_nets 1
         detailed_route -droute_end_iter 64 -output_drc $build/reports/${stage}_drc.rpt -verbose 1
     }
     return $left

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source $root/flow/settings.tcl
 
-set source_stage 19_eco
+set source_stage 14_eco
 if {[info exists ::env(FLOW_FINAL_SOURCE)]} {
     set source_stage $::env(FLOW_FINAL_SOURCE)
 }
@@ -9,10 +9,9 @@ read_design $source_stage
 global_connect
 
 # VERILOG NAMES
-# The late ECO rounds name their repeaters and nets after their stage
-# (15_eco_repeater_0), and a name that starts with a digit is no Verilog
-# identifier; write_verilog leaves it unescaped. Such instances and nets
-# take the prefix "eco_" here, before any view is written.
+# A name that starts with a digit is no Verilog identifier, and
+# write_verilog leaves it unescaped. Such instances and nets take the prefix
+# "eco_" here, before any view is written.
 set block [ord::get_db_block]
 set renamed 0
 foreach {kind objects} [list Inst [$block getInsts] Net [$block getNets]] {

@@ -307,22 +307,19 @@ proc add_region {name boxes members} {
     utl::info FLW 11 [format "region %s: %d instances, %.0f um2 of cells in %.0f um2" $name [llength $members] $cells $area]
 }
 
-# The input registers of all lanes share a strip at the west end of the
-# central region, where their pins keep them in lane order.
+# Each lane has a region against its own SRAM row, with its input
+# registers, alignment queue and output registers, the four columns sharing
+# the width east of the west strip equally. Fenced together in the strip,
+# the input registers drove wires of up to 1.3 mm to the far lanes' windows
+# within the register-to-register cycle (runs/r23). With their lane, that
+# wire lies on the input path instead, which has only the port buffer and
+# the wire in the cycle less the input delay. With the output stage in one
+# 240 um fence at the east end, that fence and its inputs took four fifths of
+# the global route's overflow (15,554, runs/r20). The lane regions guide
+# global placement only: flow/global_place.tcl removes them before
+# legalization, so that repair and tree cells can join their lanes. Their
+# names are kept in a property.
 set strip_right(west) [expr {$core_left + $strip_width(west)}]
-set inputs {}
-for {set lane 0} {$lane < 8} {incr lane} {
-    lappend inputs {*}$members(input_$lane)
-}
-add_region input_strip [list [list $core_left $central_bottom $strip_right(west) $central_top]] $inputs
-
-# Each lane has a region against its own SRAM row, with its alignment queue
-# and output registers, the four columns sharing the width east of the strip
-# equally. With the output stage in one 240 um fence at the east end, that
-# fence and its inputs took four fifths of the global route's overflow
-# (15,554, runs/r20). The lane regions guide global placement only:
-# flow/global_place.tcl removes them before legalization, so that repair and
-# tree cells can join their lanes. Their names are kept in a property.
 set lane_regions {}
 set column_width [expr {($core_right - $strip_right(west)) / 4.0}]
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -334,7 +331,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     } else {
         set box [list $left $central_bottom $right [expr {$central_bottom + $lane_height}]]
     }
-    add_region lane_$lane [list $box] [concat $members(lane_$lane) $members(output_$lane)]
+    add_region lane_$lane [list $box] [concat $members(input_$lane) $members(lane_$lane) $members(output_$lane)]
     lappend lane_regions lane_$lane
 }
 # The threshold unit and the shared logic are not fenced. The placer treats

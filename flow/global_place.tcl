@@ -95,6 +95,7 @@ foreach strip_row $strip_rows {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count [$site getWidth]
 }
 write_db $build/6_global_place_unlegalized.odb
+source $root/flow/spare_cells.tcl
 
 # The lane regions guide global placement only. Without them, legalization
 # and the later stages keep each lane's repair and tree cells beside it.

@@ -24,37 +24,51 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # overflow of 293, spread one or two a gcell over 250 gcells (runs/r20), so
 # the router gets more of them.
 file mkdir $build/reports
-file delete -force $build/reports/10_congestion.rpt $build/reports/10_congestion_repair.rpt
+file delete -force {*}[glob -nocomplain $build/reports/10_congestion*.rpt]
 pin_access
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/10_congestion.rpt -verbose
 
+# ANTENNAS ON THE GLOBAL ROUTE
+# Diodes go in here, before the repair below times the nets with them: put
+# in after it, 4,919 diodes loaded long nets that the repair had sized
+# without them (runs/r21, r23). The router's passes route them with
+# everything else.
+source $root/flow/place_util.tcl
+hold_sram_pin_nets 0
+repair_antennas -iterations 5 -ratio_margin 30
+hold_sram_pin_nets 1
+global_connect
+check_placement
+
 # REPAIR ON ROUTED ESTIMATES
+# Setup is repaired to a margin, which the detailed route and the
+# extraction take back in part.
+set before [placed_cells]
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin(groute) -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin(groute) -repair_tns 100
 global_route -start_incremental
-# A repeater that lands over an SRAM or in a routing-only channel can lie
-# further from a row than the legalizer's default search.
+move_off_macros $before
+# A repeater that lands in a routing-only channel can lie further from a row
+# than the legalizer's default search.
 detailed_placement -max_displacement {800 800}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_repair.rpt
 
 # The incremental route moves the repaired nets, and on the unrotated rows
 # setup went from -0.003 to -0.41 ns with 28 slew and capacitance misses
 # (runs/r20), so the repair runs once more on the new routes.
+set before [placed_cells]
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin(groute) -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin(groute) -repair_tns 100
 global_route -start_incremental
+move_off_macros $before
 detailed_placement -max_displacement {800 800}
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_final.rpt
 
-# ANTENNAS
-# Checked here and repaired by diodes on the routed layout. Diodes placed
-# here failed legalization in the full east strip (DPL-0036), and after
-# repair_antennas -jumper_only the routes were gone (EST-0005) while 917
-# violations remained.
+# What the repaired nets add is repaired at the start of the detailed route.
 global_connect
 check_antennas -report_file $build/reports/10_antennas.rpt
 

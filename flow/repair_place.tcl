@@ -31,14 +31,64 @@ foreach bterm [$block getBTerms] {
     utl::info FLW 20 "port [$bterm getName] buffered by $master"
 }
 
+# SRAM PIN BUFFERS
+# The global router takes every gcell row that an SRAM's obstruction reaches
+# into as blocked, and gives back one track for each pin on the north and
+# south edges. A net that branches or jogs along that row overflows it: the
+# write mask register, which synthesis shares between all eight SRAMs, and
+# neighbouring data pins left 61 edges one over (runs/r21). Each connected
+# pin on those edges therefore gets a buffer of its own straight outside the
+# keep-out in front of it, and its net is kept as it is by later repair.
+# An output's buffer also takes the read data's long wire off the macro's
+# weak driver (30 fF limit on dout1).
+set keepout [expr {round($sram_keepout * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set prefix [string trim [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] _]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || $pin in {clk0 clk1}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($y - [$box yMax]) < abs($y - [$box yMin])} {
+            set edge_y [expr {[$box yMax] + $keepout + $row_height / 2}]
+            set edge_distance [expr {[$box yMax] - $y}]
+        } else {
+            set edge_y [expr {[$box yMin] - $keepout - $row_height / 2}]
+            set edge_distance [expr {$y - [$box yMin]}]
+        }
+        if {$edge_distance > 5 * $dbu} continue
+        set name [string trim [regsub -all {[^A-Za-z0-9]+} $pin _] _]
+        set location [list [expr {double($x) / $dbu}] [expr {double($edge_y) / $dbu}]]
+        if {[$iterm isOutputSignal]} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -location $location \
+                -buffer_name ${prefix}_${name}_buffer -net_name ${prefix}_${name}
+        } else {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [$net getName] -location $location \
+                -load_pins [get_pins [$inst getName]/$pin] -buffer_name ${prefix}_${name}_buffer -net_name ${prefix}_${name}
+        }
+        # Either way the new net is the short one on the SRAM pin.
+        set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/$pin]]
+        incr pin_buffers
+    }
+}
+utl::info FLW 21 "$pin_buffers SRAM pins on the north and south edges buffered"
+
 # DESIGN RULES
+source $root/flow/place_util.tcl
+set before [placed_cells]
 repair_design
 
 # SETUP
 # The worse of the two corners is repaired, which for setup is ss.
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin(place) -repair_tns 100
 
 # LEGALIZATION
+move_off_macros $before
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {800 800}
 optimize_mirroring

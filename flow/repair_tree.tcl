@@ -27,6 +27,8 @@ utl::info FLW 90 "$scan_buffers buffers in the scan_en tree"
 estimate_parasitics -placement
 
 # DESIGN RULES
+source $root/flow/place_util.tcl
+set before [placed_cells]
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 estimate_parasitics -placement
@@ -35,10 +37,11 @@ repair_design -slew_margin 20 -cap_margin 10
 # SETUP AND HOLD
 # Setup binds at ss and hold at ff. The hold margin covers the change from
 # placement estimates to extracted wires.
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.08 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin(tree) -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin(tree) -repair_tns 100
 
 # LEGALIZATION
+move_off_macros $before
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Repeaters over an SRAM or in a routing-only channel lie far from a row.
 detailed_placement -max_displacement {800 800}

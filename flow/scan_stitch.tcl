@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # CHAIN FLOPS
 # Every scan flop on clk_core goes on a chain, except the ones with an
 # asynchronous clear or set. Those are the clock select, acknowledge and core
-# reset synchronizers, whose first stages must never end a chain.
+# reset synchronizers, whose first stages must never end a chain. The spare
+# flops keep their tied pins and stay off the chains.
 foreach cell [all_registers -clock clk_core -cells -edge_triggered] {
     set on_core([[sta::sta_to_db_inst $cell] getName]) 1
 }
@@ -17,7 +18,8 @@ set chain_flops {}
 set off_chain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master findMTerm SCD] eq "NULL" || [string match *lclkp* [$master getName]]} {
+    if {[$master isBlock] || [$master findMTerm SCD] eq "NULL" || [string match *lclkp* [$master getName]]
+            || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     if {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"} {

@@ -15,7 +15,7 @@ set lane_height 170.0              ;# lane regions against each SRAM row's keep-
 set band_min 60.0                  ;# between the lane rows, for the threshold unit and shared logic
 set lane_margin 3.0                ;# between neighbouring lane regions
 set short_channel 14.0             ;# narrower rows get no taps, so they are blocked
-set strip_width(west) 40.0         ;# input registers, west end of the central region
+set strip_width(west) 40.0         ;# input control and port buffers, west end of the central region
 set sram_obstruction_inset 1.5     ;# routing obstruction over each SRAM, clear of its edge pins
 
 # Edges of the SRAMs that face the central region sit 0.8 um above a
@@ -53,3 +53,43 @@ set strap_pitch(met5) 54.4
 # PLACEMENT
 set place_density 0.60
 set tap_distance 14
+
+# SPARE CELLS
+# Groups for metal-only changes, added after global placement. Every point
+# of the open rows lies within spare_radius of a group's centre, which
+# leaves 20 um of the 150 um reach for the group's own extent and for
+# legalization.
+set spare_prefix spare_
+set spare_radius 130.0
+set spare_rows 3                   ;# rows that one group spans
+set spare_tie_loads 12             ;# inputs held by one conb_1
+set spare_content {
+    sdfxtp_1 2
+    nand2_2 2
+    nor2_2 2
+    inv_2 2
+    mux2_1 1
+    a21oi_1 1
+    o21ai_1 1
+    xor2_1 1
+    buf_8 1
+    diode_2 4
+}
+
+# TIMING REPAIR
+# Setup is repaired to a margin at every stage before the route. The route
+# and its extraction took 0.34 ns of the global route's reading in release
+# 1.0 (-0.26 to -0.60 ns, runs/r21), and sign-off's goal is +0.1 ns. Hold
+# margins cover the change from estimates to extracted wires.
+set setup_margin(place) 0.3
+set setup_margin(tree) 0.3
+set setup_margin(groute) 0.3
+set hold_margin(tree) 0.08
+set hold_margin(groute) 0.05
+
+# ECO ROUNDS
+# A round reads the layout extracted, and leaves it unchanged when setup,
+# hold, slew and capacitance lie inside these margins.
+set eco_setup_margin 0.15          ;# sign-off's goal of +0.1 ns and the difference of the two extractions
+set eco_hold_margin 0.03
+set eco_slew_share 0.9             ;# of the SDC's slew limit

@@ -16,6 +16,30 @@ read_liberty -corner ss $sram_views/${sram}_TT_1p8V_25C.lib
 read_liberty -corner ff $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner ff $sram_views/${sram}_TT_1p8V_25C.lib
 
+# ESTIMATES ON THE GLOBAL ROUTE
+# The platform's routed-layer RC, scaled to the kit's extraction at the slow
+# corner. On release 1.0's layout the extracted signal wires had about 1.08
+# times the capacitance and 1.8 times the resistance per micron of the
+# platform's values, and the global route read setup 0.34 ns better than the
+# extracted route; scaled, it read within 0.04 ns of it (runs/r27). The
+# single-layer RC of placement estimates is set before this and keeps the
+# platform's values.
+set layer_rc_scale {capacitance 1.08 resistance 1.8}
+
+proc scale_layer_rc {} {
+    global platform layer_rc_scale
+    set channel [open $platform/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    foreach layer {met1 met2 met3 met4} {
+        if {![regexp "set_layer_rc -layer $layer -capacitance (\\S+) -resistance (\\S+)" $text -> capacitance resistance]} {
+            utl::error FLW 6 "setRC.tcl gives no RC for $layer in a form that this script reads"
+        }
+        set_layer_rc -layer $layer -capacitance [expr {$capacitance * [dict get $layer_rc_scale capacitance]}] \
+            -resistance [expr {$resistance * [dict get $layer_rc_scale resistance]}]
+    }
+}
+
 proc read_design {stage} {
     global build platform
     if {$stage eq "netlist"} {
@@ -29,6 +53,7 @@ proc read_design {stage} {
         read_db $build/$stage.odb
     }
     source $platform/setRC.tcl
+    scale_layer_rc
 
     # Probe cells carry shapes on every metal layer, and the lpflow cells
     # belong to other supply schemes.
@@ -52,8 +77,8 @@ proc read_constraints {} {
 }
 
 # Nothing may be left untimed. Scan inputs that the chains have not reached
-# yet, and asynchronous pins that a set_max_delay bounds, are the only
-# exceptions.
+# yet, asynchronous pins that a set_max_delay bounds, and clock pins that a
+# tie cell holds (the spare flops') are the only exceptions.
 proc check_timing_setup {} {
     set faults {}
     set unstitched 0
@@ -75,6 +100,8 @@ proc check_timing_setup {} {
                         set pin [get_ports -quiet $name]
                     }
                     set ends [find_timing_paths -to $pin -path_delay max]
+                } elseif {$kind eq "no_clock" && [sta::pin_sim_logic_value [get_pins $name]] in {0 1}} {
+                    continue
                 } else {
                     set ends {}
                 }

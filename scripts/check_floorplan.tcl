@@ -220,41 +220,20 @@ verdict [expr {![llength $faults]}] channels \
     [format "%d faults %s, %.0f um2 of switch rows, %d strip rows, %d blocked edge rows" [llength $faults] [lrange $faults 0 3] $switch_area [llength $strip_names] $edge_rows]
 
 # REGIONS
-# The input strip is a fence with all its members inside. The lane guides
-# are gone after global placement, and each lane's registers must lie in its
-# own row, at least nine tenths of them within its column's share of the
-# central region.
+# The lane guides are gone after global placement, and each lane's
+# registers, its input registers among them, must lie in its own row, at
+# least nine tenths of them within its column's share of the central region.
 set faults {}
-foreach name {input_strip} {
-    set region [$block findRegion $name]
-    if {$region eq "NULL"} {
-        lappend faults "no region $name"
-        continue
-    }
-    set boxes [$region getBoundaries]
-    set outside 0
-    set members 0
-    foreach group [$region getGroups] {
-        foreach inst [$group getInsts] {
-            incr members
-            set inside 0
-            foreach box $boxes {
-                if {[$inst getBBox] ne "" && [[$inst getBBox] xMin] >= [$box xMin] && [[$inst getBBox] xMax] <= [$box xMax]
-                        && [[$inst getBBox] yMin] >= [$box yMin] && [[$inst getBBox] yMax] <= [$box yMax]} {
-                    set inside 1
-                }
-            }
-            incr outside [expr {!$inside}]
-        }
-    }
-    if {!$members || $outside} {
-        lappend faults "$name: $outside of $members members outside"
-    }
-}
 foreach region [$block getRegions] {
     if {[string match lane_* [$region getName]]} {
         lappend faults "guide [$region getName] left after global placement"
     }
+}
+proc is_input_register {name lane} {
+    if {![regexp {^u_input_stage\.(event_cluster|event_spad|event_time|valid_q)\[(\d+)\]} $name -> field bit]} {
+        return 0
+    }
+    return [expr {$bit / [dict get {event_cluster 8 event_spad 4 event_time 14 valid_q 1} $field] == $lane}]
 }
 set strip_right [expr {[um [$core xMin]] + $strip_width(west)}]
 set column_width [expr {([um [$core xMax]] - $strip_right) / 4.0}]
@@ -265,7 +244,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set count 0
     set inside 0
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential] || ![string match "g_lane?$lane?.u_lane.*" [string map {\\ {}} [$inst getName]]]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {![[$inst getMaster] isSequential]} continue
+        if {![string match "g_lane?$lane?.u_lane.*" $name] && ![is_input_register $name $lane]} continue
         incr count
         lassign [$inst getLocation] x y
         set x [um $x]

@@ -9,7 +9,7 @@ OWN_CHAINS ?= $(BUILD)/7_scan_chains.txt
 OWN_THREADS ?= 4
 OWN_MODES = high low shift
 OWN_CORNERS = ss_100C_1v60 ff_n40C_1v95
-OWN_STEPS = own-clock own-utilization own-switch own-switch-timing own-scan own-reset4state
+OWN_STEPS = own-clock own-utilization own-switch own-switch-timing own-scan own-reset4state own-lef own-spare
 
 # Against 6.0 ns the delay-annotated phases are a report. SWITCH_PULSE_GATE=--gate
 # makes a phase under 6.0 ns fail the step.
@@ -87,3 +87,26 @@ own-scan:
 # FOUR-STATE RESET
 own-reset4state:
 	$(PYTHON) tests/reset4state/run_reset4state.py --netlist $(OWN_NETLIST) --build $(OWN)/reset4state
+
+# LEF AGAINST RELEASE 1
+# Release 2.0 must be a drop-in for release 1.x, whose abstract is kept as the
+# reference. The outline and the pins are judged. Antenna areas, obstructions
+# and the other statements are only listed, because the chip's antenna check
+# reads the new values.
+OWN_LEF ?= $(BUILD)/views/alnilam_cf.lef
+OWN_LEF_REFERENCE = views/release1/alnilam_cf.lef
+
+own-lef:
+	@mkdir -p $(OWN)
+	$(PYTHON) scripts/lef_check.py --reference $(OWN_LEF_REFERENCE) --built $(OWN_LEF) --report $(OWN)/lef_check.txt
+
+# SPARE CELLS
+# The groups that the flow recorded at placement, against the final DEF and
+# netlist, with the spares that committed changes use.
+OWN_DEF ?= $(BUILD)/6_final.def
+OWN_SPARES ?= $(BUILD)/spare_groups.txt
+
+own-spare:
+	@mkdir -p $(OWN)
+	$(PYTHON) scripts/spare_check.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) --groups $(OWN_SPARES) \
+		--uses flow/spare_uses.txt --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --table $(OWN)/spare_cells.txt

@@ -9,6 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 CHAINS = 16
+SPARE_PREFIX = "spare_"    # spare flops, tied and off the chains
 MARGIN = 64                # cycles shifted beyond the longest chain
 SNAPSHOTS = 32             # last cycles in which every flop is read
 CELL = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\S+)\s*\(", re.MULTILINE)
@@ -49,14 +50,16 @@ def main():
             fail(f"missing {source}")
 
     # CHAIN RECORD AGAINST THE NETLIST
-    # Every scan flop without an asynchronous pin must be on exactly one chain.
+    # Every scan flop without an asynchronous pin, spares aside, must be on
+    # exactly one chain.
     chains = read_chains(record)
     if [chain["index"] for chain in chains] != list(range(CHAINS)):
         fail(f"{record} does not list chains 0 to {CHAINS - 1}")
     scan_flops = set()
     for master, name in CELL.findall(netlist.read_text()):
-        if re.match(r"sky130_fd_sc_hd__s(e)?df[xb]", master):
-            scan_flops.add(name.lstrip("\\"))
+        name = name.lstrip("\\")
+        if re.match(r"sky130_fd_sc_hd__s(e)?df[xb]", master) and not name.startswith(SPARE_PREFIX):
+            scan_flops.add(name)
     listed = [flop for chain in chains for flop in chain["flops"]]
     faults = []
     if len(listed) != len(set(listed)):
