@@ -289,3 +289,79 @@ written. The bench runs named here are those of the patched copy.
        most with extracted parasitics, 6.0 ps without).
      - sign-off's rebuilt check of the ECO's SDCs; the SDC stopped with a
        tolerance of 0.1 ps (runs/r26)
+
+Release 2.0 review
+------------------
+
+Release 2.0 is a new layout of release 1.1's function for the production
+tape-out, with spare cells for metal-only changes and a closure that must
+leave headroom (runs/r27). The review read the plan for it against the
+requirements, the run records and sign-off's documentation. Rows marked
+"not run yet" name the check that will cover them on release 2.0's final
+layout, which does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Spare flip-flops on no chain fail the own scan-shift check, which takes
+       every scan flip-flop of the netlist, and a spare on a clock leaf would
+       cost insertion delay (release 1.0 kept 62 ps of the 3.5 ns) or skew.
+     - serious
+     - Every spare input is tied through a spare tie cell, the flip-flops'
+       clock, data, scan-in and scan-enable pins included. All spares share
+       the prefix ``spare_``, scan stitching and the scan-shift check leave
+       out exactly that prefix, and the spare-cell check proves the
+       flip-flops fully tied.
+     - own scan-shift and spare-cell checks on the final layout (not run
+       yet); the spare-cell check's failing run on a DEF with one group
+       removed; sign-off's equivalence, structure and crossings checks on a
+       stand-in with spares (runs/r27)
+   * - P2
+     - The lock now holds release 1.1's bench, so a rebuild of release 1.0
+       or 1.1 beside the lock fails its lock check, and folding ECO 1 into
+       the RTL while its make rules remain breaks CI, since the patch no
+       longer applies.
+     - serious
+     - Earlier releases are rebuilt from their commits in a checkout with no
+       lock beside it (README, "Building an earlier release"). The fold, the
+       lock copy and the removal of ECO 1's rules, configuration and CI part
+       land in one commit with ``make test`` green.
+     - CI (``.ci/run``) on a clean clone of that commit, f952aec: 4 of 4
+       parts passed
+   * - P3
+     - "At least as in release 1.0" on every mode, corner and hold adds bars
+       above the requirements that could block the release.
+     - moderate
+     - One goal is added, sign-off's setup slack in the high mode at ss of at
+       least +0.100 ns; every other mode, corner and hold is reported beside
+       release 1.0's figures. If three attempts miss the goal, the layout is
+       signed off against the requirements with that row pending, and no
+       release run is made.
+     - the release run (not run yet)
+   * - P4
+     - Sign-off's rebuilt check compares committed views with views of the
+       same layout, so it cannot show that release 2.0 is a drop-in for the
+       chip, and the LEF's antenna areas follow the layout.
+     - serious
+     - Release 1.x's LEF abstract stays in the tree as the reference, and an
+       own check compares release 2.0's built LEF with it: outline, pin
+       names, directions, uses, layers, shapes and order must be equal, and
+       antenna areas and every other difference are listed.
+     - own LEF check on the final layout (not run yet); its passing runs on
+       release 1.x's LEF and its failing runs on a moved rectangle, swapped
+       pins, a changed size and a changed direction (runs/r27)
+   * - P5
+     - "Within one session" named no time, and with two ECO rounds r26's
+       machine would need about 6 h 25 min with the release run.
+     - moderate
+     - A bound of 6 hours at r26's speed, with a budget for each stage; the
+       own checks run beside the recorded sign-off run, and the Makefile
+       writes each stage's time.
+     - the run record of the release build (not run yet)

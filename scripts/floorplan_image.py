@@ -1,3 +1,4 @@
+import math
 import re
 import sys
 from collections import Counter, defaultdict
@@ -65,6 +66,7 @@ legend += [
     ("output stage", "#707070"),
     ("clock switch", "#ff00ff"),
     ("clock tree", "#00ff00"),
+    ("spare cells", "#ff0000"),
     ("unassigned", "#d9d9d9"),
 ]
 order = {label: index for index, (label, color) in enumerate(legend)}
@@ -74,8 +76,15 @@ prefixes = [(re.compile(r"g_lane\[(\d)\]\.u_lane\."), "lane {}"),
             (re.compile(r"u_output_stage\."), "output stage"),
             (re.compile(r"u_clock_switch\."), "clock switch")]
 
+# Spare cells go by name, and the name's spare_gNN_ prefix is the group.
 unit = {}
+spare_groups = defaultdict(list)
 for name, cell in cells.items():
+    if name.startswith("spare_"):
+        unit[name] = "spare cells"
+        match = re.match(r"spare_(g\d+)_", name)
+        spare_groups[match.group(1) if match else name].append(name)
+        continue
     if re.search(r"__(fill|tap|decap)", cell[0]):
         continue
     unit[name] = None
@@ -100,13 +109,14 @@ for name in clock_cells & unit.keys():
         unit[name] = "clock tree"
 
 # Unnamed cells, outward from the named ones, take the unit with most votes: one vote a signal net, split over its assigned cells, ties to the first in the legend
+# Spare cells cast no vote, so that a spare taken into use by a metal change leaves its neighbours' units as they were.
 open_cells = {name for name in unit if unit[name] is None}
 while open_cells:
     votes = {}
     for name in open_cells:
         counts = Counter()
         for pins in cell_nets[name]:
-            labels = [unit[pin] for pin in pins if unit.get(pin)]
+            labels = [unit[pin] for pin in pins if unit.get(pin) not in (None, "spare cells")]
             for label in labels:
                 counts[label] += 1 / len(labels)
         if counts:
@@ -127,6 +137,7 @@ die_layer = layout.layer(100, 0)
 core_layer = layout.layer(101, 0)
 sram_layer = layout.layer(102, 0)
 text_layer = layout.layer(103, 0)
+ring_layer = layout.layer(104, 0)
 row_height = round(sizes[rows[0][2]][1] * units)
 
 for name, label in unit.items():
@@ -151,15 +162,37 @@ for row in rows:
     core += db.Box(x, y, x + count * step, y + row_height)
 top.shapes(core_layer).insert(core)
 
+# SPARE GROUPS
+# A group is only a few pixels wide in the picture, so each one is circled
+# with a fixed margin.
+margin = die.height() // 60
+for names in spare_groups.values():
+    group = db.Box()
+    for name in names:
+        master, x, y, orient = cells[name]
+        width, height = (round(size * units) for size in sizes[master])
+        group += db.Box(x, y, x + width, y + height)
+    radius = round(math.hypot(group.width(), group.height()) / 2) + margin
+    centre = group.center()
+    top.shapes(ring_layer).insert(db.Polygon.ellipse(db.Box(centre, centre).enlarged(radius, radius), 64))
+
 # LEGEND
-# lanes on the first line, shared units below
+# lanes on the first line, shared units below, six to a line
 key = die.height() // 40
 shown = [label for label, color in legend if label in unit.values()]
+legend_bottom = die.bottom - 6 * key
 for index, label in enumerate(shown):
-    line = int(index >= 8)
-    left = die.left + (index - 8 * line) * die.width() // (8 - 2 * line)
+    if index < 8:
+        line, left = 0, die.left + index * die.width() // 8
+    else:
+        line, column = divmod(index - 8, 6)
+        line, left = line + 1, die.left + column * die.width() // 6
     bottom = die.bottom - (line + 2) * 2 * key
-    top.shapes(layers[label]).insert(db.Box(left, bottom, left + key, bottom + key))
+    legend_bottom = min(legend_bottom, bottom)
+    swatch = db.Box(left, bottom, left + key, bottom + key)
+    top.shapes(layers[label]).insert(swatch)
+    if label == "spare cells":
+        top.shapes(ring_layer).insert(db.Polygon.ellipse(swatch.enlarged(key // 3, key // 3), 64))
     text = db.Text(label, db.Trans(left + 2 * key, bottom + key // 2))
     text.valign = db.VAlign.VAlignCenter
     top.shapes(text_layer).insert(text)
@@ -190,7 +223,8 @@ show(sram_layer, "#f0f0f0", frame="#404040", width=1)
 show(die_layer, "#000000", fill=False, width=1)
 show(core_layer, "#a0a0a0", fill=False, width=1)
 show(text_layer, "#000000")
+show(ring_layer, "#000000", fill=False, width=2)
 
 view.max_hier()
-view.zoom_box(db.DBox(die.left, die.bottom - 6 * key, die.right, die.top).enlarged(key, key) * layout.dbu)
+view.zoom_box(db.DBox(die.left, legend_bottom, die.right, die.top).enlarged(key, key) * layout.dbu)
 view.save_image_with_options(image, 1000, 640, oversampling=2)

@@ -102,7 +102,15 @@ $(VIEWS_STAGE)/liberty_check.txt: $(LIBERTY_VIEWS) scripts/views_liberty.tcl
 	grep -q "^VIEWS LIBERTY CHECK PASS" $@
 
 # TABLES OF THE INTEGRATION NOTES
-$(VIEWS_STAGE)/integration_tables.rst: $(LIBERTY_VIEWS) $(VIEWS_STAGE)/sdc_check.txt $(VIEWS_STAGE)/alnilam_cf.lef scripts/integration_tables.py
+# The port figures are compared with the committed tables of an earlier
+# release, and the script stops when the pin map or the straps differ from
+# them. An empty TABLES_COMPARE leaves the comparison out.
+TABLES_COMPARE = doc/integration_tables_eco1.rst
+TABLES_COMPARE_NAME = release 1.1
+
+$(VIEWS_STAGE)/integration_tables.rst: $(LIBERTY_VIEWS) $(VIEWS_STAGE)/sdc_check.txt $(VIEWS_STAGE)/alnilam_cf.lef scripts/integration_tables.py \
+		$(TABLES_COMPARE)
 	$(PYTHON) scripts/integration_tables.py --stage $(VIEWS_STAGE) --layout $(FINAL_ODB) --modes $(VIEW_MODES) \
 		--lef $(VIEWS_STAGE)/alnilam_cf.lef --straps $(VIEWS_STAGE)/alnilam_cf.layout.tsv \
-		--corners $(MODEL_CORNERS) --output $@
+		--corners $(MODEL_CORNERS) --output $@ \
+		$(if $(TABLES_COMPARE),--compare $(TABLES_COMPARE) --compare-name "$(TABLES_COMPARE_NAME)")

@@ -78,6 +78,14 @@ module = "frame_control"
 text = ["default"]
 reason = "the frame state has six codes in a three-bit register and no input leads to the other two"
 
+# HEADROOM
+# Setup margin in the high-rate mode at ss, kept on release 2.0's layout for
+# a later metal-only change. Every other mode, corner and hold stays at the
+# specification's bars.
+[[goal]]
+figure = "setup_slack_high_ss_100C_1v60_ns"
+min = 0.1
+
 # HAND-OFF VIEWS
 # Each committed view against the one that make views has just built from
 # the final layout into the flow's build folder.

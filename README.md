@@ -7,9 +7,11 @@ cluster's order from its background rate in the frame gap, and passes every
 completed group to the histogram engine exactly ten clk_core cycles after the
 event that completed it. It is one flat sky130hd block with eight
 `sky130_sram_1kbyte_1rw1r_32x256_8` memories, built from SystemVerilog to GDS here, for 83.3 MHz at ss (1.60 V,
-100 C). Release 1.1 is release 1.0's signed-off layout with ECO 1, a
-scripted change that makes `stat_error` report the flags of the last frame
-period.
+100 C). The tree holds release 1.1's function, and main builds release 2.0,
+a new implementation of it for the production tape-out: the same outline,
+ports and pins, spare cells for metal-only changes, and a closure with
+headroom. Release 2.0 is in work; releases 1.1 and 1.0 are signed off and
+are built from their own commits.
 
 ![Floorplan of release 1.1: SRAM rows north and south, the eight lanes beside them, the input stage at the west edge, the threshold unit in the central band and the output stage at each lane's east end](runs/layout_floorplan.png)
 
@@ -18,6 +20,36 @@ was drawn by `make picture` from release 1.1's final DEF (runs/r26); the
 routed block of release 1.0 is `runs/layout_routed.png`.
 
 ## Status
+
+Release 2.0 is **not signed off** and no layout of it is complete yet. What
+main holds for it:
+
+- Release 1.1's function in the RTL (ECO 1 folded in from its patch, without
+  its constraint change) and release 1.1's testbench, locked. The bench passes
+  on the RTL with coverage at 100% of lines and branches (CI).
+- Spare cells designed in at placement (`flow/spare_cells.tcl`), kept off the
+  scan chains and the clock tree, with their own check (`make own-spare`).
+- The LEF abstract of release 1.x kept as the drop-in reference
+  (`views/release1/alnilam_cf.lef`) and an own check of release 2.0's LEF
+  against it (`make own-lef`).
+- A closure that works from the causes that release 1.0's records show: each
+  lane's input registers placed with their lane, a buffer of its own at every
+  SRAM pin on the north and south edges, routed-layer RC scaled to the kit's
+  extraction, setup repaired to a margin before the route, antenna diodes put
+  in before the last repair on the global route, repeaters kept off the SRAMs,
+  and at most two ECO rounds after the route, each recording the nets it
+  routed again (runs/r27).
+- `make signoff` builds the layout and its views, runs the recorded sign-off
+  run beside the own checks, then the release run, and writes each stage's
+  time to `build/flow/stage_times.txt`.
+
+What is open is listed in runs/r27 and in the closing section of that record.
+
+## Releases 1.1 and 1.0
+
+This section and the next describe the releases as their own commits build
+them. The make targets named here (`make eco1-signoff` and the other ECO 1
+targets) are those of release 1.1's commit; main has none of them.
 
 Release 1.1 is **signed off**. It is release 1.0's final layout with ECO 1,
 which makes `stat_error` report the flags of the last frame period
@@ -156,6 +188,21 @@ repeaters in r24) are within both.
 
 ## Release
 
+### Building an earlier release
+
+Releases 1.0 and 1.1 are built from their own commits, be55ed1 and b17ae7e,
+in a clean checkout that has no specification lock beside it: sign-off's
+lock check is then not applicable, and the release's own bench is the one
+judged (the lock now holds release 1.1's bench, which release 1.0's RTL
+fails). In that checkout, link `build/` to an empty folder and run `make
+signoff`; where a session ends, the same command resumes from the content
+stamps. Release 1.0 takes about 8 h 06 min to its final database on r26's
+machine (15 cores at 2.0 GHz), and release 1.1, which builds release 1.0's
+layout first and applies ECO 1 to it, about ten hours with its views and
+both sign-off runs (runs/r26).
+
+### Release 1.1
+
 Release 1.1 is release 1.0's layout with ECO 1, made from the fifth ECO
 layout of run r26.
 
@@ -201,6 +248,8 @@ layout of run r26.
   change strips whole nets that only gain a pin (runs/r26); and release
   1.0's open items below.
 
+### Release 1.0
+
 Release 1.0 is made from the layout of run r24.
 
 - **Commit of the figures**: be55ed1. Its committed files, in an empty build
@@ -235,7 +284,7 @@ start and gives the route of r24, which is the one released.
 
 ## RTL freeze
 
-The RTL is frozen, and so is the outline:
+The RTL is frozen again with release 1.1's function, and so is the outline:
 
 | Quantity | Value |
 |---|---|
@@ -248,31 +297,21 @@ CI runs coverage (`signoff --only coverage`) with the bench on every change.
 
 ## Use
 
-    make test          # what CI runs: sign-off function checks, model tests, flow through global placement, ECO 1's bench
-    make place         # synthesis, floorplan, power grid, taps, scan flops, placement and repair
-    make gds           # scan chains, clock tree, routing, fill, seven ECO rounds, the final stage and the GDS
-    make eco1-source   # the copy of the tree with ECO 1's patch, under build/eco1/src
-    make eco1          # ECO 1 on release 1.0's final database, its final stage and GDS
-    make signoff       # release 1.0's layout, its sign-off and own checks beside ECO 1's layout, then ECO 1's sign-off and own checks
-    make own-checks    # only the own checks of release 1.0: insertion and skew, utilization, switch, scan shift, four-state reset
-    make eco1-own-checks  # the same for ECO 1, from the patched copy of the tree
-    make eco1-both-ways   # each release's bench on the other's final netlist, which must fail
-    make eco1-clock-wires # the clock trunk and band nets keep release 1.0's wires in ECO 1
-    make picture       # the floorplan picture and the routed picture from the final DEFs
-    make views         # the hand-off views of release 1.0 into views/, and ECO 1's models into views/eco1/
+    make test          # what CI runs: sign-off function checks, model tests, flow through global placement, own scripts
+    make place         # synthesis, floorplan, power grid, taps, scan flops, spare cells, placement and repair
+    make gds           # scan chains, clock tree, routing, fill, up to two ECO rounds, the final stage and the GDS
+    make signoff       # the layout and its views, the recorded sign-off run beside the own checks, then the release run
+    make own-checks    # only the own checks: insertion and skew, utilization, switch, scan shift, four-state reset, LEF, spare cells
+    make picture       # the floorplan picture and the routed picture from the final DEF
+    make views         # the hand-off views into views/, and the port tables compared with release 1.1's
 
 Every result is rebuilt from committed files under `build/`. A stage is redone
-when the content of its inputs changes. `make signoff` runs up to three jobs
-side by side by itself (`LAYOUT_JOBS`): the two extractions of each late
-ECO round run together, and release 1.0's sign-off run and own checks run
-while ECO 1 is applied; every stage pins its own thread count (8, the
-detailed router 14). The 3 h 37 min of r24 came from `make -j3
-build/flow/6_final.gds`, `make -j6 views` and `make signoff`, on a
-machine whose stages ran about 2.5 times faster than the one of r26. On
-that one, the 15-core machine of r26 at 2.0 GHz, an empty folder reached
-release 1.0's final database after 8 h 06 min of running, and ECO 1, the
-views and both sign-off runs take about two hours more, which a session of
-eight hours there does not hold (runs/r26).
+when the content of its inputs changes, and each stage appends its wall time
+to `build/flow/stage_times.txt`. `make signoff` runs up to three layout
+stages side by side by itself (`LAYOUT_JOBS`), so that the two extractions
+of each ECO round run together, and then the recorded sign-off run beside
+the own checks; every stage pins its own thread count (8, the detailed
+router 14).
 
 ## Tools
 
@@ -293,5 +332,5 @@ reader, Verilator 5, Icarus Verilog, the sky130A kit with `sky130_fd_sc_hd` and
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | plan, interface, integration notes, design review, verification |
 | `runs/` | the table of runs, their records and the layout pictures |
-| `views/` | the hand-off views that are committed: LEF abstract, SDC per mode, Liberty per mode and corner |
-| `eco/` | ECO 1: its RTL and test patch, its script on the released database and its make rules |
+| `views/` | the hand-off views that are committed: LEF abstract, SDC per mode, Liberty per mode and corner; release 1.x's LEF as the drop-in reference; release 1.1's Liberty models |
+| `signoff/alnilam_cf_eco1.limits.toml` | the specification's limits of ECO 1, kept as the lock's copy |
