@@ -91,7 +91,8 @@ $(eval $(call stage,7_place.odb,cts_trial,8_cts_trial.odb))
 $(eval $(call stage,7_place.odb,scan_stitch,7_scan.odb))
 $(eval $(call stage,7_scan.odb,clock_tree,8_cts.odb,flow/tree_util.tcl))
 $(eval $(call stage,8_cts.odb,repair_tree,9_repair.odb,flow/tree_util.tcl flow/place_util.tcl))
-$(eval $(call stage,9_repair.odb,global_route,10_groute.odb,flow/place_util.tcl))
+$(eval $(call stage,9_repair.odb,global_route,10_groute_first.odb,flow/groute_util.tcl))
+$(eval $(call stage,10_groute_first.odb,groute_repair,10_groute.odb,flow/place_util.tcl flow/groute_util.tcl))
 $(eval $(call stage,10_groute.odb,detail_route,11_route.odb,flow/place_util.tcl))
 
 # The detailed router alone runs on all cores but one, a count that is

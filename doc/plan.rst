@@ -165,7 +165,7 @@ Quantity                                 Value
 Die                                      2062.64 x 1302.88 um (2.687 mm2)
 Core                                     2053.44 x 1292.00 um (2.653 mm2)
 SRAMs with keep-outs                     8 x 499.78 x 417.5 um
-Central region, keep-out to keep-out     428.5 um
+Central region, keep-out to keep-out     423.2 um (428.5 um in release 1.x)
 Gaps between SRAMs                       34.77 um
 Placeable area as cut                    921,775 um2
 Utilization at the first synthesis       39.8% (with scan flops)
@@ -212,10 +212,15 @@ east                  addr1[3:1], csb1
 Four unrotated SRAMs take 1,919 um of the 2,053 um core width. The end SRAMs
 stand 15 um from the core edges and the gaps between SRAMs are 34.77 um.
 Each row sits in the outer channel's width from its core edge (22.8 um in the
-north, 25.7 um in the south), with the edge facing the central region 0.8 um
-above a multiple of 6.9 um. The outer channels carry the 35 far-side nets of
+north, 31.0 um in the south), with the edge facing the central region 0.8 um
+from a multiple of 6.9 um on the SRAM's side of it, so that the gcell row at
+that edge is mostly SRAM and the keep-out's row is free. Release 1.x had the
+south row's edge 0.8 um above the line, and its edge row then held 6.1 um of
+keep-out that routes ran along and left on the one track a pin (runs/r27);
+the south channel is wide enough that its met4 straps still reach the met5
+strap at 19 um. The outer channels carry the 35 far-side nets of
 each SRAM to the gaps, and the gaps carry them and the side pins to the
-central region, 428.5 um high between the keep-outs, against 307 um with
+central region, 423.2 um high between the keep-outs, against 307 um with
 rotated rows. The gaps hold no rows. Beyond the 10 um keep-out, the outer
 channels keep repeater strips of rows, which global placement does not see,
 so that repair places the drivers of the read data and of clk1 beside their
@@ -229,16 +234,35 @@ the SRAM rows, so the pieces of row between the west core edge and the first
 SRAMs' keep-out stay at every height. They carry a hard blockage and hold
 only their taps.
 
-The input registers lie in a 40 um fence at the west end of the central
-region and the alignment and output registers in a 240 um fence at its east
-end. Each lane has a 443 x 170 um region against its own SRAM row, the four
-columns sharing the width between the fences equally, and the threshold unit,
-frame control and shared logic lie in the 88.5 um band between the two lane
-rows. The lane regions guide global placement only and are removed before
-legalization, so that repair and tree cells join their lanes. The threshold
-unit has no fence: the placer treats every region as a fence, and with a
-fenced band the cells outside all fences had only 12 um strips and global
-placement diverged.
+Each lane has a region against its own SRAM row, the four columns sharing
+the width east of a 40 um strip at the west end equally, and each region
+takes its lane's input registers, sort window, cluster state, alignment queue
+and output registers. The threshold unit, frame control and shared logic lie
+in the 88.5 um band between the two lane rows, and the input stage's shared
+logic and the port buffers at the west end. The lane regions guide global
+placement only and are removed before legalization, so that repair and tree
+cells join their lanes. Release 1.x kept the input registers of all lanes in
+a fence in the west strip, and their wires of up to 1.3 mm to the far lanes'
+windows then lay inside the register-to-register cycle: 299 of the 300 worst
+endpoints after the route (runs/r27). Placed with their lanes, those wires
+lie on the input path, which holds only the port buffer and the wire, and
+setup at placement rose from +0.09 to +0.97 ns. The threshold unit has no
+fence: the placer treats every region as a fence, and with a fenced band the
+cells outside all fences had only 12 um strips and global placement
+diverged.
+
+Every connected SRAM pin on the north and south edges has a buffer of its
+own straight outside the keep-out, in the central region or the repeater
+strip, so that no net branches along the pin row, where the global router
+leaves one track a pin, and the read data's long wire is driven by a
+``buf_4`` and not by the macro's output. The write mask register, which
+synthesis shares between the eight SRAMs, then drives 32 buffers and not 32
+pins.
+
+Spare-cell groups for metal-only changes (integration notes, "Spare cells
+and metal-only changes") are put in after global placement: 44 groups, 14 by
+2 in the central region and 8 in each outer channel, so that every point of a
+row lies within 130 um of a group's centre.
 
 Lanes enter on the west edge in lane order, lane 0 northmost, within the
 central region's height, and leave on the east edge in the same order.
@@ -312,3 +336,32 @@ the block takes it whole. Drop in the chip's grid up to the block's feed
 points belongs to the receiver's top level and must be budgeted there.
 Sign-off's static analysis of the released layout, fed at the met5 straps'
 ends, reads 10.70 mV (0.59%) (r24).
+
+Closure
+-------
+
+Release 1.0 closed setup only after seven ECO rounds on the routed layout,
+each of which disturbed nets it had not edited, because the estimates before
+the route read 0.34 ns better than the extracted route (runs/r27). Release
+2.0 closes from margins set before the route:
+
+=============================================  ==================================
+Rule                                           Value
+=============================================  ==================================
+Routed-layer RC of the estimates               platform's values, capacitance
+                                               x 1.08, resistance x 1.8
+Setup repair at placement, tree, global route  to +0.3 ns
+Hold repair after the tree, on the global      to +0.08 ns and +0.05 ns
+route
+Detailed route starts on                       a global route with no overflow
+ECO rounds after the route                     at most two, each from its own
+                                               extraction, to +0.15 ns setup,
+                                               +0.03 ns hold, 90% of the slew
+                                               limit
+Sign-off goal                                  setup +0.1 ns, high mode at ss
+Build from an empty folder, sign-off included  6 hours on 15 cores at 2.0 GHz,
+                                               budgets by step in
+                                               ``runs/stage_budgets.txt``
+=============================================  ==================================
+
+A round whose layout is inside its margins passes it through unchanged.

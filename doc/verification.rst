@@ -71,6 +71,16 @@ Script                                  Check
                                         after reset, with clk_pll running or held low
 ``tests/lane/lane_test.py``             one lane against the stream rules at SORT_DEPTH
                                         4 to 8
+``tests/scan/run_scan_shift.py``        a random pattern through every chain of the
+                                        final netlist; every scan flip-flop but the
+                                        ``spare_`` prefix on exactly one chain
+``scripts/spare_check.py``              spare groups complete, inputs on spare ties,
+                                        outputs unloaded but for recorded uses, every
+                                        cell of the function within 150 um of a spare
+                                        flip-flop and a spare gate
+``scripts/lef_check.py``                outline, pins, directions, uses, layers, shapes
+                                        and order of the built LEF equal to release
+                                        1.x's; antenna areas and the rest listed
 ======================================  ==============================================
 
 Each was seen to fail on a bad input: a 10 ns clk_pll gives 5.0 ns phases, a
@@ -85,6 +95,15 @@ RTL whose input register drops lane 3's valid whenever bits 3 and 5 of
 tdc_time[5], 3'b0}``), ``run_switch.py --rtl`` stops with the bench's
 mismatch on ``hist_valid[3]`` (segment 1, cycle 19) and ``SWITCH FAIL``,
 exit status 1. That copy is not committed; the edit above reproduces it.
+The spare-cell check fails on a DEF with one group removed (20 cells missing,
+341 cells over 150 um from a spare flip-flop), and on a netlist in which a
+spare's output drives a function net and a spare input is taken off its tie.
+The LEF check fails on a copy of release 1.x's LEF with one pin's rectangle
+moved by 2 um, with two pins swapped, with the height changed and with a
+direction changed, and lists a changed ``ANTENNAGATEAREA`` without failing.
+The scan-shift check of release 1.0, which has no spare prefix, fails on a
+netlist with spares (88 scan flip-flops on no chain); the present one passes
+on it (runs/r27).
 
 The annotated run once read a 5.461 ns low phase at ss. That came from the
 testbench, which then drove the gates' enables itself at 0.40 ns after the

@@ -54,14 +54,18 @@ if {$inner_gap < 2 * $sram_keepout} {
 
 # North row: its south edge on the 6.9 um grid, at least the outer channel
 # below the core edge.
-set edge_step [expr {floor(($core_top - $outer_channel_min - $sram_height - $sram_edge_offset) / $sram_edge_pitch)}]
+set edge_step [expr {floor(($core_top - $outer_channel_min(north) - $sram_height - $sram_edge_offset) / $sram_edge_pitch)}]
 set north_bottom [expr {$sram_edge_pitch * $edge_step + $sram_edge_offset}]
 set north_top [expr {$north_bottom + $sram_height}]
 
 # South row, mirrored: its north edge, which holds the R0 south edge's pins,
-# on the same grid.
-set edge_step [expr {ceil(($core_bottom + $outer_channel_min + $sram_height - $sram_edge_offset) / $sram_edge_pitch)}]
-set south_top [expr {$sram_edge_pitch * $edge_step + $sram_edge_offset}]
+# the same distance below a grid line, so that the gcell row at that edge is
+# mostly SRAM and the keep-out's row above it is free. With the edge 0.8 um
+# above the line, as for the north row, that row held 6.1 um of free
+# keep-out, which routes ran along and left on the one track that the router
+# gives each pin there: all 31 overflows of a first global route (runs/r27).
+set edge_step [expr {ceil(($core_bottom + $outer_channel_min(south) + $sram_height + $sram_edge_offset) / $sram_edge_pitch)}]
+set south_top [expr {$sram_edge_pitch * $edge_step - $sram_edge_offset}]
 set south_bottom [expr {$south_top - $sram_height}]
 
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -9,7 +9,11 @@ set die_margin_y 5.44
 
 set sram_keepout 10.0
 set edge_gap 15.0                  ;# core edge to the side of the end SRAMs, routing only
-set outer_channel_min 20.0         ;# core edge to the SRAMs' far side
+set outer_channel_min(north) 20.0  ;# core edge to the SRAMs' far side
+# In the south the met4 straps of the outer channel must reach past the met5
+# strap at 19 um before the keep-out cuts them; at 24 um they stopped 0.9 um
+# short and lost 23 vias to it (runs/r27).
+set outer_channel_min(south) 25.0
 set switch_width 120.0             ;# outer channel rows kept at the north centre for the clock switch
 set lane_height 170.0              ;# lane regions against each SRAM row's keep-out
 set band_min 60.0                  ;# between the lane rows, for the threshold unit and shared logic
@@ -18,9 +22,10 @@ set short_channel 14.0             ;# narrower rows get no taps, so they are blo
 set strip_width(west) 40.0         ;# input control and port buffers, west end of the central region
 set sram_obstruction_inset 1.5     ;# routing obstruction over each SRAM, clear of its edge pins
 
-# Edges of the SRAMs that face the central region sit 0.8 um above a
-# multiple of 6.9 um. The router is known to reach pins along such an edge,
-# and to overflow at 2.5 and 3.6 um.
+# Edges of the SRAMs that face the central region lie 0.8 um from a multiple
+# of 6.9 um, on the SRAM's side: above it in the north row, below it in the
+# south row. The router is known to reach pins along such an edge, and to
+# overflow at 2.5 and 3.6 um.
 set sram_edge_pitch 6.9
 set sram_edge_offset 0.8
 

@@ -93,7 +93,8 @@ verdict [expr {![llength $intruders]}] keep_outs "[llength $intruders] rows or c
 # The south edge in R0 (port 0 data, din0) faces the central region, the
 # port 1 read data (dout1) the outer channel, and port 0 select (csb0) the
 # west. The
-# edge that faces the central region sits on the 6.9 um grid.
+# edge that faces the central region lies 0.8 um from a line of the 6.9 um
+# grid, on the SRAM's side of it.
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 proc side {inst pin} {
     set pin_box [[$inst findITerm $pin] getBBox]
@@ -137,12 +138,13 @@ for {set lane 0} {$lane < 8 && [info exists sram_of($lane)]} {incr lane} {
         }
     }
     set outer_channel [um [expr {$north ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]]
-    if {$outer_channel < $outer_channel_min} {
+    if {$outer_channel < $outer_channel_min([expr {$north ? "north" : "south"}])} {
         lappend faults [format "lane %d outer channel %.1f um" $lane $outer_channel]
     }
     set inner_edge [um [expr {$north ? [$box yMin] : [$box yMax]}]]
     set offset [expr {fmod($inner_edge, $sram_edge_pitch)}]
-    if {abs($offset - $sram_edge_offset) > 0.01} {
+    set wanted_offset [expr {$north ? $sram_edge_offset : $sram_edge_pitch - $sram_edge_offset}]
+    if {abs($offset - $wanted_offset) > 0.01} {
         lappend faults [format "lane %d inner edge %.2f um is %.2f above the %.1f um grid" $lane $inner_edge $offset $sram_edge_pitch]
     }
     if {$north} {
