@@ -274,3 +274,11 @@ the first synthesis.
      - 65 (first route)
      - 0 (router, release and ECO)
      - ECO: 25 cells added (first), 36 (third, fourth), 37 (fifth; 602 nets rerouted)
+   * - `r27 <r27_release2_closure.rst>`_ release 2.0: closure from its causes, spare cells, trials
+     - global route (trials 1 to 3), detailed route (trial 2)
+     - +0.97 (place), +0.71 (tree), +0.42 (trial 2) and +0.35 (trial 3) at global route, estimates with the scaled RC
+     - 0 before the route
+     - +0.08 at global route
+     - 31 (trials 1, 2, first route), 0 (trial 3, first route), 47 (trial 3, whole route after repair)
+     - see the record
+     - 448,287 (trial 3, global route)

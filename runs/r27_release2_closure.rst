@@ -132,34 +132,66 @@ and a direction changed, and listed without failing a changed
 Runs of the new flow
 --------------------
 
-Trial 1 ran the flow without the spare cells in a copy of the tree; trial 2
-is the candidate, from main's committed flow, in the project's build folder.
+Trial 1 ran the flow without the spare cells in a copy of the tree. Trial 2
+ran main's flow of commit 51c39b1 with the global route split in two
+sessions (3dada76 without the south row's new offset), in the project's
+build folder, on to the detailed route. Trial 3 ran the flow of 3dada76,
+the south row 5.3 um higher, to the global route, at 6 threads.
 
-=====================================  ===============  ===============  ===============
-Figure                                 Release 1.0      Trial 1          Trial 2
-=====================================  ===============  ===============  ===============
+=====================================  ===============  ===============  ===============  ===============
+Figure                                 Release 1.0      Trial 1          Trial 2          Trial 3
+=====================================  ===============  ===============  ===============  ===============
 Placed wire length (HPWL, 7_place)     1,755 mm         1,646 mm         1,650 mm
 Setup at 7_place (ideal clocks)        +0.09 ns         +0.97 ns         +0.97 ns
 Setup after the tree (9_repair)        +0.13 ns         +0.71 ns         +0.71 ns
 clk_core mean arrival at ss            3.116 ns         3.097 ns         3.100 ns
-First global route: overflow           65 (r21)         31               see below
-First global route: wire, run time     3,582 mm, 22 min 3,302 mm, 9 min  see below
-=====================================  ===============  ===============  ===============
+First global route: overflow           65 (r21)         31               31               0
+First global route: wire length        3,582 mm         3,302 mm         3,321 mm         3,332 mm
+First global route: run time           22 min           9 min            7 min            8 min
+Diodes on the global route             4,919            3,282 (stopped)  7,367            7,366
+Setup at the end of the global route   -0.26 ns                          +0.42 ns         +0.35 ns
+Global route stage, wall time          41 min                            17 min           see text
+=====================================  ===============  ===============  ===============  ===============
 
-Trial 1's first global route ended with 31 gcell edges one or two over, 13
-of the 14 congested gcells on the south SRAM row's pin edge (y 427.8 to
-434.7 um): some at the mouths of the gaps between SRAMs, where lanes 4 to 6's
-read data climbs from the outer channel (capacity 14 to 15, one over), and
-some at single pins where the router leaves no more than one or two tracks.
-Its first antenna repair on that route found 926 violations, put in 166
-jumpers and 3,282 diodes (release 1.0: 4,919). The first run of that repair
-stopped with ODB-0373, since the short SRAM pin nets were dont_touch; they
-are now released around every antenna repair.
+Trial 1's and trial 2's first global routes ended with 31 gcell edges one
+or two over, all on the south SRAM row's central edge (y 427.8 to 434.7 um).
+That gcell row held 0.8 um of SRAM and 6.1 um of free keep-out: routes ran
+along the keep-out and entered and left it over vertical edges on which the
+router leaves one track for each pin (``mem_read_data`` nets of lanes 4 to 6
+beside the short nets of the ``din0`` buffers, capacity 0 to 2). The north
+row's central edge, 0.8 um above a grid line, puts 6.1 um of SRAM in its
+gcell row and had no overflow. With the south row's edge 0.8 um below a grid
+line (trial 3), the first global route had none. The row could not move
+down by the 1.6 um that this needs: its outer channel's met4 straps then
+stopped 0.9 um short of the met5 strap at 19 um and lost 23 vias to it
+(PDN-0110), so it moved up by 5.3 um to the next such line.
+
+The antenna repair in the global route's own session rerouted 10,195 nets
+with the whole congestion schedule after its first iteration and had not
+ended it after 25 minutes (trial 1); in a session of its own it took its
+five iterations, both repair passes and their incremental routes in 5
+minutes (trial 2). The first run of that repair stopped with ODB-0373, since
+the short SRAM pin nets were dont_touch; they are now released around every
+antenna repair.
+
+The incremental route gives no usable congestion table: with ``-verbose`` it
+printed demands of 30 times the capacity. Trial 3 therefore routed the
+repaired design again whole: overflow 47 (met1 5, met2 5, met3 26, met4 11)
+in 14 gcells, one over each, seven of them horizontal in the lanes and the
+others at the SRAMs' far edges and corners. That whole route took other
+paths than the incremental ones that the repair had timed, and setup fell
+from +0.35 to -0.25 ns (27 slew misses), so a third repair pass follows it
+(``flow/groute_repair.tcl``). On trial 3 that pass resized 167 cells and put
+in 98 buffers for 87 endpoints, and the global route stage ended at +0.24 ns setup and
++0.06 ns hold in the flow's estimate, with the whole route's overflow of 47
+standing: target (a), no overflow before the detailed route, is not met by
+this flow yet.
 
 An ECO round was run on release 1.0's ``12_fill`` with its extraction, as a
 test of the script (4 threads, at low priority): it listed 62 nets over 90%
 of the slew or capacitance limits, raised 55 drivers, split 7 nets, repaired
-592 setup endpoints and stripped 1,072 nets for the route.
+592 setup endpoints and stripped 1,072 nets for the route. It was stopped in
+the router's fourth pass (7,623 violations), so its record was not written.
 
 Not run yet
 -----------
