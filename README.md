@@ -34,16 +34,26 @@ main holds for it:
   against it (`make own-lef`).
 - A closure that works from the causes that release 1.0's records show: each
   lane's input registers placed with their lane, a buffer of its own at every
-  SRAM pin on the north and south edges, routed-layer RC scaled to the kit's
+  SRAM pin on the north and south edges, the south SRAM row's central edge
+  0.8 um below a 6.9 um grid line, routed-layer RC scaled to the kit's
   extraction, setup repaired to a margin before the route, antenna diodes put
-  in before the last repair on the global route, repeaters kept off the SRAMs,
-  and at most two ECO rounds after the route, each recording the nets it
-  routed again (runs/r27).
+  in before the last repair on the global route, in a session of its own,
+  repeaters kept off the SRAMs, and at most two ECO rounds after the route,
+  each recording the nets it routed again.
 - `make signoff` builds the layout and its views, runs the recorded sign-off
   run beside the own checks, then the release run, and writes each stage's
-  time to `build/flow/stage_times.txt`.
+  time to `build/flow/stage_times.txt`, which `scripts/stage_times.py` sets
+  against the budgets of `runs/stage_budgets.txt`.
 
-What is open is listed in runs/r27 and in the closing section of that record.
+Trial runs of this flow (runs/r27): setup at placement reads +0.97 ns
+against release 1.0's +0.09 ns, the first global route ends with no overflow
+(65 in release 1.0) in 8 minutes (22), and the global route stage ends at
++0.24 ns setup with the scaled RC. Open: the whole route of the repaired
+design still has an overflow of 47, one over in 14 gcells; no layout of
+release 2.0 has been routed in detail with the present flow, so the ECO
+rounds, the setup after the route, the views, the sign-off run, the own
+checks on the layout and a build from an empty folder within 6 hours are
+not measured yet.
 
 ## Releases 1.1 and 1.0
 
