@@ -187,6 +187,39 @@ in 98 buffers for 87 endpoints, and the global route stage ended at +0.24 ns set
 standing: target (a), no overflow before the detailed route, is not met by
 this flow yet.
 
+Detailed route of trial 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial 2's detailed route (14 threads, with trial 3 and CI running beside it
+for part of the time) reached 0 violations in 22 passes and 1 h 47 min, from
+62,007 after the first pass (release 1.0: 53,774, 17 passes, 1 h 40 min on
+r26's machine). The antenna repair on its global route ended with no net
+over the ratio, but the checker counted 68 nets over it on the detailed
+route, and the first repair round (223 diodes and a route) was running when
+this record was written.
+
+The routed layout before that round (``11_route_round.odb``), extracted by
+``flow/extract.tcl`` at ss (maximum RC) and ff (minimum RC) and timed as the
+ECO rounds time it, high-rate mode:
+
+=====================================  ===============  ===============
+Figure                                 Release 1.0      Trial 2
+                                       (``12_fill``)
+=====================================  ===============  ===============
+Setup at ss                            -0.600 ns        +0.412 ns
+Setup TNS at ss                        -102.26 ns       0
+Hold at ff                             +0.059 ns        +0.083 ns
+Pins over the 1.0 ns slew limit        327              23
+Pins over 0.9 ns                       not read         300
+=====================================  ===============  ===============
+
+All 23 pins over the limit lie on one net, the input of the port buffer
+``output8165``, which carries 22 antenna diodes (1.23 ns). The setup margin
+is held from the global route (+0.42 ns in the flow's estimate) to the
+extraction (+0.41 ns). Sign-off's own extraction and the other modes were
+not run on this layout, and neither were the ECO rounds, which are to mend
+that net (a stronger driver or a repeater).
+
 An ECO round was run on release 1.0's ``12_fill`` with its extraction, as a
 test of the script (4 threads, at low priority): it listed 62 nets over 90%
 of the slew or capacitance limits, raised 55 drivers, split 7 nets, repaired
@@ -196,6 +229,18 @@ the router's fourth pass (7,623 violations), so its record was not written.
 Not run yet
 -----------
 
-The detailed route, the ECO rounds, the final stage, the views and every
-sign-off and own check of release 2.0's layout. The stage times of a build
-from an empty folder against ``runs/stage_budgets.txt``.
+- The detailed route of the present flow (trial 3's floorplan and global
+  route stage), and on any layout of release 2.0 the ECO rounds, the final
+  stage, the views, the sign-off run and the own checks (insertion, skew,
+  utilization, switch, scan shift, four-state reset, LEF, spare cells).
+- The record part of an ECO round (``flow/route_diff.py`` on the round's
+  DEFs): the script was seen to count a net whose wire was altered in a
+  copy of a DEF and to fail on a DEF with no NETS section, but no round has
+  written its record yet.
+- A build from an empty folder, and its step times against
+  ``runs/stage_budgets.txt``. Trial 2's detailed route alone, with its
+  antenna rounds, already comes near the budget of 130 minutes.
+
+Open against the targets: (a) the whole route of the repaired design still
+has an overflow of 47; (b), (c), (d) and (e) are not measured on a complete
+layout.

@@ -48,12 +48,15 @@ main holds for it:
 Trial runs of this flow (runs/r27): setup at placement reads +0.97 ns
 against release 1.0's +0.09 ns, the first global route ends with no overflow
 (65 in release 1.0) in 8 minutes (22), and the global route stage ends at
-+0.24 ns setup with the scaled RC. Open: the whole route of the repaired
-design still has an overflow of 47, one over in 14 gcells; no layout of
-release 2.0 has been routed in detail with the present flow, so the ECO
-rounds, the setup after the route, the views, the sign-off run, the own
-checks on the layout and a build from an empty folder within 6 hours are
-not measured yet.
++0.24 ns setup with the scaled RC. A layout of the flow before its last
+two changes (trial 2) routed to 0 violations in 1 h 47 min and, extracted
+by the flow, read +0.412 ns setup at ss in the high mode, against release
+1.0's -0.600 ns, with +0.083 ns hold and one net over the slew limit.
+Open: the whole route of the repaired design still has an overflow of 47,
+one over in 14 gcells; no layout of the present flow has been routed in
+detail, so the ECO rounds, the views, the sign-off run, the own checks on a
+layout and a build from an empty folder within 6 hours are not measured
+yet.
 
 ## Releases 1.1 and 1.0
 
