@@ -195,8 +195,13 @@ for part of the time) reached 0 violations in 22 passes and 1 h 47 min, from
 62,007 after the first pass (release 1.0: 53,774, 17 passes, 1 h 40 min on
 r26's machine). The antenna repair on its global route ended with no net
 over the ratio, but the checker counted 68 nets over it on the detailed
-route, and the first repair round (223 diodes and a route) was running when
-this record was written.
+route. The first repair round (223 diodes and a route, 40 minutes, 0
+router violations) left 12 nets over the ratio, and the second round (84
+diodes and a route) was running when this record was written. The stage
+then takes over 2 h 45 min against its budget of 130 minutes, a third of it
+in routes after the first. Since an ECO round routes the layout anyway, the
+next change is to leave these antennas to the first ECO round's repair, one
+route for both.
 
 The routed layout before that round (``11_route_round.odb``), extracted by
 ``flow/extract.tcl`` at ss (maximum RC) and ff (minimum RC) and timed as the

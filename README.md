@@ -49,7 +49,8 @@ Trial runs of this flow (runs/r27): setup at placement reads +0.97 ns
 against release 1.0's +0.09 ns, the first global route ends with no overflow
 (65 in release 1.0) in 8 minutes (22), and the global route stage ends at
 +0.24 ns setup with the scaled RC. A layout of the flow before its last
-two changes (trial 2) routed to 0 violations in 1 h 47 min and, extracted
+two changes (trial 2) routed to 0 violations in 1 h 47 min, followed by
+antenna rounds of about 40 minutes each, and, extracted
 by the flow, read +0.412 ns setup at ss in the high mode, against release
 1.0's -0.600 ns, with +0.083 ns hold and one net over the slew limit.
 Open: the whole route of the repaired design still has an overflow of 47,
