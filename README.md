@@ -26,7 +26,8 @@ main holds for it:
 
 - Release 1.1's function in the RTL (ECO 1 folded in from its patch, without
   its constraint change) and release 1.1's testbench, locked. The bench passes
-  on the RTL with coverage at 100% of lines and branches (CI).
+  on the RTL with coverage at 100% of lines and branches and 93.3% of
+  mutants caught (90.0% in control), in CI on commit 43df7e9.
 - Spare cells designed in at placement (`flow/spare_cells.tcl`), kept off the
   scan chains and the clock tree, with their own check (`make own-spare`).
 - The LEF abstract of release 1.x kept as the drop-in reference
