@@ -67,30 +67,14 @@ puts $resume_file $digest
 close $resume_file
 
 # ANTENNAS
-# Each repair inserts diodes beside the gates that still break the ratio, and
-# the changed nets are routed again. That is worth its time on a clean route
-# only, so a route with violations is checked and left as it is. Diode
-# legalization can fail where the strips are full (DPL-0036), and the saved
-# route then stands.
-check_antennas -report_file $build/reports/11_antennas.rpt
+# Nets still over the ratio after the route are listed here and mended by
+# the first ECO round, whose repair and route of its own edits come in the
+# same routing calls: each repair here cost a whole routing call of its own
+# (about 40 minutes for 223 diodes in runs/r27).
+set antenna_nets [check_antennas -report_file $build/reports/11_antennas.rpt]
+utl::info FLW 66 "$antenna_nets nets over the antenna ratio, left to the first ECO round"
 if {![design_is_routed]} {
     utl::warn FLW 61 "unrouted nets remain after detailed routing"
 }
 
 write_db $build/11_route.odb
-
-set round 0
-while {$router_violations == 0 && [check_antennas] && $round < 2} {
-    hold_sram_pin_nets 0
-    set failed [catch {repair_antennas -ratio_margin 10} message]
-    hold_sram_pin_nets 1
-    if {$failed} {
-        utl::warn FLW 65 "antenna repair stopped, the route before it is kept: $message"
-        exit 0
-    }
-    detailed_route {*}$route_args
-    set router_violations [count_violations]
-    incr round
-    check_antennas -report_file $build/reports/11_antennas.rpt
-    write_db $build/11_route.odb
-}

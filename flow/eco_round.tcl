@@ -43,13 +43,14 @@ foreach line [split $violators \n] {
     }
     dict set nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
 }
-utl::info FLW 130 [format "before the round: setup %.3f ns, hold %.3f ns, %d nets over %.0f%% of the slew or capacitance limits" \
-    $before_setup $before_hold [dict size $nets] [expr {100 * $eco_slew_share}]]
+set before_antennas [check_antennas -report_file $build/reports/${stage}_antennas_before.rpt]
+utl::info FLW 130 [format "before the round: setup %.3f ns, hold %.3f ns, %d nets over %.0f%% of the slew or capacitance limits, %d over the antenna ratio" \
+    $before_setup $before_hold [dict size $nets] [expr {100 * $eco_slew_share}] $before_antennas]
 
-if {$before_setup >= $eco_setup_margin && $before_hold >= $eco_hold_margin && ![dict size $nets]} {
+if {$before_setup >= $eco_setup_margin && $before_hold >= $eco_hold_margin && ![dict size $nets] && $before_antennas == 0} {
     utl::info FLW 131 "nothing to repair: the layout passes through unchanged"
     eco_write_record $stage [list setup_before $before_setup hold_before $before_hold nets_changed 0 \
-        nets_rerouted 0 neighbours_moved 0 cells_added 0 cells_resized 0]
+        nets_rerouted 0 neighbours_moved 0 cells_added 0 cells_resized 0 antenna_nets_before 0]
     write_db $build/$stage.odb
     exit
 }
@@ -118,7 +119,7 @@ if {![regexp {ROUTES rerouted (\d+) changed (\d+) neighbours (\d+)} $compare -> 
 lassign [eco_cell_changes $masters_before] added resized
 eco_write_record $stage [list setup_before $before_setup hold_before $before_hold nets_changed [llength $changed] \
     nets_rerouted $rerouted neighbours_moved $neighbours cells_added $added cells_resized $resized \
-    drivers_raised $raised nets_split $split antenna_nets_left $left]
+    drivers_raised $raised nets_split $split antenna_nets_before $before_antennas antenna_nets_left $left]
 file delete $build/${stage}_start.def $build/${stage}_routed.def
 
 write_db $build/$stage.odb

@@ -165,6 +165,7 @@ module alnilam_cf #(
   output_stage u_output_stage (
     .clk          (clk_core),
     .rst          (rst),
+    .reset_n      (reset_n),
     .scan_en      (scan_en),
     .done_valid   (done_valid),
     .done_cluster (done_cluster),

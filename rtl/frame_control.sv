@@ -41,6 +41,7 @@ module frame_control (
   logic [1:0]   switch_wait_q;
   logic         init_next;
   logic         sweep_next;
+  logic         gap_entry;
   logic         switch_start;
   logic         switch_hold;
 
@@ -129,7 +130,13 @@ module frame_control (
   end
 
   // SOURCE SWITCH
-  assign switch_start = ready_q & (frame_now == FRAME_GAP) & select_pending & ~switching & (switch_wait_q == 2'b00);
+  // A change pending when the gap begins starts the sequence in the last
+  // initialization or sweep cycle, so tdc_ready stays 0 from the first gap
+  // cycle and no frame start can win over it. A change pending when a switch
+  // ends starts the next one at once, with tdc_ready still 0. A change seen
+  // later in the gap starts it in the cycle it is seen.
+  assign gap_entry = (init_q & ~init_next) | (sweep_q & ~sweep_next);
+  assign switch_start = (gap_entry | (frame_now == FRAME_GAP)) & select_pending & ~switching & (switch_wait_q == 2'b00);
   assign switch_allow = switch_wait_q[1] & (frame_q == FRAME_GAP) & select_pending;
   assign switch_hold = switch_start | switch_wait_q[0] | switch_allow | switching;
 

@@ -176,6 +176,7 @@ module input_stage (
     end
   end
 
-  assign stat_error = report_q;
+  // Forced to 0 by either reset without a clock edge, as tdc_ready is.
+  assign stat_error = report_q & {4{reset_n}};
 
 endmodule

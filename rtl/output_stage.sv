@@ -2,6 +2,7 @@
 module output_stage (
   input  logic         clk,
   input  logic         rst,
+  input  logic         reset_n,       // core reset synchronizer output
   input  logic         scan_en,
   input  logic [7:0]   done_valid,
   input  logic [63:0]  done_cluster,
@@ -94,10 +95,12 @@ module output_stage (
       end
     end
 
-    assign hist_valid[lane] = out_valid_q;
-    assign hist_cluster[8*lane +: 8] = out_group_q[24:17];
-    assign hist_time[14*lane +: 14] = out_group_q[16:3];
-    assign hist_count[3*lane +: 3] = out_group_q[2:0];
+    // Either reset forces the outputs to 0 at once through the synchronizer's
+    // output, since clk_rst_n also stops clk_core until after its release.
+    assign hist_valid[lane] = out_valid_q & reset_n;
+    assign hist_cluster[8*lane +: 8] = out_group_q[24:17] & {8{reset_n}};
+    assign hist_time[14*lane +: 14] = out_group_q[16:3] & {14{reset_n}};
+    assign hist_count[3*lane +: 3] = out_group_q[2:0] & {3{reset_n}};
   end
 
 endmodule

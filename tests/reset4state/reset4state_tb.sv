@@ -87,16 +87,17 @@ module reset4state_tb;
   task check_controls;
     begin
       control_checks = control_checks + 1;
-      if (^{tdc_ready, hist_valid, clk_sel_ack, stat_error} === 1'bx) begin
+      if (^{tdc_ready, hist_valid, hist_cluster, hist_time, hist_count, clk_sel_ack, stat_error} === 1'bx) begin
         failures = failures + 1;
         if (failures <= 10)
-          $display("RESET4STATE unknown at %0t: tdc_ready %b hist_valid %b clk_sel_ack %b stat_error %b scan_out %b",
-                   $realtime, tdc_ready, hist_valid, clk_sel_ack, stat_error, scan_out);
+          $display("RESET4STATE unknown at %0t: tdc_ready %b hist_valid %b clk_sel_ack %b stat_error %b hist fields %s, scan_out %b",
+                   $realtime, tdc_ready, hist_valid, clk_sel_ack, stat_error,
+                   (^{hist_cluster, hist_time, hist_count} === 1'bx) ? "unknown" : "known", scan_out);
       end
     end
   endtask
 
-  always @(tdc_ready or hist_valid or clk_sel_ack or stat_error)
+  always @(tdc_ready or hist_valid or hist_cluster or hist_time or hist_count or clk_sel_ack or stat_error)
     if (checking)
       check_controls;
 
@@ -133,18 +134,21 @@ module reset4state_tb;
       core_rst_n = 1'b0;
     end
 
-    // tdc_ready is forced low by either reset without a clock edge.
+    // tdc_ready, hist_* and stat_error are forced to 0 by either reset
+    // without a clock edge.
     #(50.0);
-    if (tdc_ready !== 1'b0 && !$test$plusargs("skip_reset")) begin
+    if ({tdc_ready, hist_valid, hist_cluster, hist_time, hist_count, stat_error} !== '0
+        && !$test$plusargs("skip_reset")) begin
       failures = failures + 1;
-      $display("RESET4STATE tdc_ready is %b during reset", tdc_ready);
+      $display("RESET4STATE during reset: tdc_ready %b hist_valid %b stat_error %b hist fields %s, not all 0",
+               tdc_ready, hist_valid, stat_error, (|{hist_cluster, hist_time, hist_count} === 1'b0) ? "0" : "not 0");
     end
     #(150.0);
     clk_rst_n = 1'b1;
     core_rst_n = 1'b1;
 
-    // The restarted clk_core clears the rest within a few clk_ref cycles.
-    #(250.0);
+    // Every control output and the group fields are checked from the release on.
+    #(1.0);
     checking = 1'b1;
     check_controls;
     #(run_ns);
