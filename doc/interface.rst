@@ -65,6 +65,8 @@ Opcode  Packet               Payload
 3       false-alarm target   bits 15:0, target T in UQ8.8 (groups per frame)
 ======  ===================  =================================================
 
+Payload bits outside the listed field are ignored.
+
 Window and target packets write shadow registers. A window value outside 4 to
 64 is ignored and sets ``stat_error[3]``. Reset values are a window of 16 LSB
 (1 ns) and a target of 0x0100 (1.0).
@@ -82,7 +84,8 @@ pins in cycle c.
 ======================  =========================================  ===========
 State                   Cycles                                     tdc_ready
 ======================  =========================================  ===========
-gap                     after initialization or a sweep            1
+gap                     after initialization or a sweep            1 (0 during
+                                                                   a switch)
 open                    from the cycle after frame start to c      1
 closing                 c+1 to c+3                                 1
 drain                   c+4 to c+15                                1
@@ -90,7 +93,7 @@ sweep                   c+16 to c+2095                             0
 ======================  =========================================  ===========
 
 * Events are accepted in the open and closing states. An event on the pins in
-  the same cycle as the frame-start packet is outside the frame. Events offered
+  the same cycle as the frame-start packet is outside the frame. Events accepted
   in any other state are dropped and set ``stat_error[1]``.
 * A frame-start packet is obeyed only in the gap state. A frame-end packet is
   obeyed only in the open state. Any other frame packet is ignored and sets
@@ -101,7 +104,8 @@ sweep                   c+16 to c+2095                             0
   sweep and by the next frame. A later packet waits for the following frame end.
 * The sweep holds ``tdc_ready`` at 0 for exactly 2,080 cycles (c+16 to c+2095).
   The gap state begins in cycle c+2096, so the minimum frame gap, from the
-  frame-end packet to the next frame-start packet, is 2,096 cycles.
+  frame-end packet to the next frame-start packet, is 2,096 cycles, and longer
+  when a source switch is pending (see "Clock source switch").
 * Timestamps do not wrap within a frame. The TDC offers no event of a frame
   before that frame's start packet has been on the pins.
 
@@ -184,12 +188,15 @@ Both resets are asynchronous inputs, active low.
 
 ``core_rst_n`` alone resets the filter: frame state, lane pipelines, outputs,
 ``stat_error``, shadow and active configuration. It passes a two-stage
-synchronizer in clk_core. ``hist_valid`` and ``tdc_ready`` are 0 from the third
-clk_core edge after ``core_rst_n`` falls (``tdc_ready`` earlier, see below).
-After the synchronized reset ends, the filter writes every cluster state word
-(order 5, no group, background 0) in 256 cycles while ``tdc_ready`` stays 0, and
-enters the gap state with ``tdc_ready`` at 1. The minimum length of
-``core_rst_n`` is four cycles of the running clk_core.
+synchronizer in clk_core. After the synchronized reset ends, the filter writes
+every cluster state word (order 5, no group, background 0) in 256 cycles while
+``tdc_ready`` stays 0, and enters the gap state with ``tdc_ready`` at 1.
+``tdc_ready`` rises at the 258th clk_core edge after ``core_rst_n`` rises, and
+at the 261st clk_ref edge after ``clk_rst_n`` rises, one edge later where the
+release falls at a synchronizer's sampling edge. A source switch pending at the
+end of the initialization runs first (see "Clock source switch"). The minimum
+length of ``core_rst_n`` is four cycles of the running clk_core, and 100 ns
+(four clk_ref cycles) while a source switch pauses clk_core.
 
 ``clk_rst_n`` resets the clock switch and the filter together. It clears the
 switch's own flip-flops asynchronously, stops clk_core, and asserts the filter
@@ -200,25 +207,28 @@ moves to clk_pll by the rules below if ``clk_sel`` is 1. clk_pll may be stopped
 (held low) during and after this reset. The minimum length of ``clk_rst_n`` is
 100 ns (four clk_ref cycles).
 
-Either reset forces ``tdc_ready`` to 0 at once, without waiting for a clk_core
-edge, so no word is accepted while the logic behind the port is in reset. With
-both resets applied together, the longer of the two governs.
+Either reset forces ``tdc_ready``, every ``hist_*`` output and ``stat_error``
+to 0 at once, without waiting for a clk_core edge, and holds them at 0 until
+the synchronized reset ends. No word is accepted while the logic behind the
+port is in reset, and no group or flag stays on the pins while clk_core is
+stopped. With both resets applied together, the longer of the two governs.
 
-A reset drops every event in flight and every group that has not reached the
-output register. Groups already in the output register leave in their cycle
-unless the synchronized reset clears the register first.
+A reset drops every event in flight and every group that has not left the
+output register. A group in the output register is on the pins only until the
+reset is asserted.
 
 Clock source switch
 -------------------
 
-``clk_sel`` is synchronized in clk_core. The filter acts on a change only in the
-gap state, with no switch in progress:
+``clk_sel`` passes a two-stage synchronizer in clk_core. The filter acts on a
+change only in the gap state, with no switch in progress:
 
-1. ``tdc_ready`` falls at the next edge.
+1. A change on the pins in gap cycle x is acted on in cycle x+2, and
+   ``tdc_ready`` is 0 from cycle x+3.
 2. Two cycles later, if the frame state is still gap (no frame-start packet was
    accepted in the last cycle with ``tdc_ready`` at 1), the switch request
-   register takes the new value. If a frame opened instead, the change waits for
-   the end of that frame's sweep and ``tdc_ready`` returns to 1.
+   register takes the new value. If a frame opened instead, ``tdc_ready``
+   returns to 1 and the change waits for the end of that frame's sweep.
 3. The old source's gate closes after two of its own edges, the new source's
    gate opens only after its synchronizer has seen the old gate closed, and
    clk_core runs from the new source. Only full source pulses reach clk_core.
@@ -226,9 +236,12 @@ gap state, with no switch in progress:
    clk_core. When it equals the request, ``tdc_ready`` returns to 1 at the next
    edge.
 
-The request cannot change again until ``clk_sel_ack`` matches it, so a
-reversal of ``clk_sel`` during a switch is acted on only after the first switch
-has completed. The power controller may stop clk_pll only after
+A change seen before the gap state begins (in a frame, the drain, the sweep or
+the initialization) holds ``tdc_ready`` at 0 from the first gap cycle until the
+switch has completed, so it is carried out in that gap whatever cycle the TDC
+picks for the next frame start. The request cannot change again until
+``clk_sel_ack`` matches it, so a reversal of ``clk_sel`` during a switch is
+acted on when the first switch has completed, with ``tdc_ready`` still 0. The power controller may stop clk_pll only after
 ``clk_sel_ack`` has fallen. Latency stays ten cycles after a switch.
 
 In scan test (``test_mode`` at 1) both functional gates are held closed and
@@ -263,12 +276,13 @@ Error flags
 -----------
 
 A flag is set by a word on the pins in cycle a and gathered from cycle a+2.
+A word offered while ``tdc_ready`` is 0 sets flag 0 and no other.
 
 ===  =====================================================================
 Bit  Set by
 ===  =====================================================================
 0    a valid word offered while ``tdc_ready`` is 0
-1    an event outside the open and closing states
+1    an event accepted outside the open and closing states
 2    a late event
 3    a window packet out of range, or a frame packet in the wrong state
 ===  =====================================================================
@@ -284,8 +298,8 @@ For an obeyed frame start on the pins in cycle s, ``stat_error`` shows from
 cycle s+2 the flags set by the words of every cycle up to and including s
 since the previous obeyed frame start, or since the reset. Gathering starts
 again with the words of cycle s+1. ``stat_error`` changes at no other time,
-except that either reset clears the gathered and the reported flags. It
-reads 0 from the reset until cycle s+2 of the first obeyed frame start after
+except that either reset forces it to 0 at once and clears the gathered and
+the reported flags. It reads 0 from the reset until cycle s+2 of the first obeyed frame start after
 it, and the words dropped during the initialization are reported then. Each
 error is therefore reported in exactly one period, and the firmware reads
 the flags of a period in any cycle from s+2 of the start that ends it to the

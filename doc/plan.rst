@@ -146,10 +146,15 @@ The first synthesis of the full RTL, at SORT_DEPTH 6, gave 45,898 cells with
 326,638 um2 of standard cells. Synthesis maps with ABC's delay script
 (``ABC_AREA = 1``), because the speed script left the unsized netlist 1.1 ns
 further from 12 ns at ss (33,276 cells). Each step of SORT_DEPTH costs about
-170 cells a lane, so SORT_DEPTH is set to 4, the nearest to the planned 37,000
-placed cells: 43,150 synthesized cells (306,165 um2 before scan) and 45,829
-placed cells after repair. The corrected planned size is recorded as
-46,000 placed cells. The difference is the delay mapping, not function.
+170 cells a lane, so SORT_DEPTH is set to 4, the nearest to the planned size.
+
+The planned size is about 37,000 standard-cell instances as placed, with the
+eight SRAMs. SORT_DEPTH 4 gave 43,150 synthesized cells (306,165 um2 before
+scan) and 45,829 placed cells after repair, and the routed design holds more
+(taps, antenna diodes, clock buffers, repeaters and hold buffers). The design
+misses the planned size. The main causes are the delay mapping, which the
+12 ns period at ss needs, and the cells that the layout adds. Only the
+specification's locked cell limit is met.
 
 The core was first sized from the first synthesis with every clk_core flop
 counted at the area of its scan twin (366,588 um2), for 45% of the placeable

@@ -67,8 +67,11 @@ Script                                  Check
                                         around a switch shorter than the shortest
                                         steady phase of the sources before and after
                                         it; phases under 6.0 ns are reported
-``tests/reset4state/``                  Icarus, four-state: no control output unknown
-                                        after reset, with clk_pll running or held low
+``tests/reset4state/``                  Icarus, four-state: no control output and no
+                                        group field unknown from the release of both
+                                        resets on, and ``tdc_ready``, ``hist_*`` and
+                                        ``stat_error`` at 0 during reset, with clk_pll
+                                        running or held low
 ``tests/lane/lane_test.py``             one lane against the stream rules at SORT_DEPTH
                                         4 to 8
 ``tests/scan/run_scan_shift.py``        a random pattern through every chain of the
@@ -85,7 +88,10 @@ Script                                  Check
 
 Each was seen to fail on a bad input: a 10 ns clk_pll gives 5.0 ns phases, a
 run without reset leaves every output unknown, and fourteen planted RTL faults
-fail the lane test. The annotated switch run fails when a gate's enable is
+fail the lane test. The four-state check fails in all three scenarios on the
+RTL of releases 1.0 and 1.1, whose output registers only a clk_core edge
+clears: with the resets released at 200 ns, ``hist_valid`` and ``stat_error``
+read unknown from 201 to 288 ns, until clk_core restarts. The annotated switch run fails when a gate's enable is
 driven straight from the source pin 0.40 ns after its edge (at ss it then
 reaches the latch 1 ps before the clock, and a 0.461 ns phase follows a
 switch) and when one clk_pll high phase after a switch is cut to 4.0 ns.

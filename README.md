@@ -64,7 +64,9 @@ yet.
 
 This section and the next describe the releases as their own commits build
 them. The make targets named here (`make eco1-signoff` and the other ECO 1
-targets) are those of release 1.1's commit; main has none of them.
+targets) are those of release 1.1's commit; main has none of them. ECO 1's
+patch and scripts stay in `eco/eco1/` as release 1.1 used them: they run at
+commit b17ae7e, and main's build and CI do not use them.
 
 Release 1.1 is **signed off**. It is release 1.0's final layout with ECO 1,
 which makes `stat_error` report the flags of the last frame period
@@ -112,7 +114,8 @@ are in `views/eco1/` and its port tables in
 | Power, high mode (workload, tt) | estimate | 116.5 mW | 116.5 mW |
 | Utilization of the placeable area (own script) | - | 46.0% of 921,875 um2 | 45.9% |
 | Scan chains (own script) | every chain shifts | 16 chains, 6,092 flops, pass | 16 chains, 6,088 flops, pass |
-| Four-state reset (own script) | no unknown control output | pass | pass |
+| Four-state reset (own script) | no unknown control output after reset | miss: unknown from 201 to 288 ns, checked from the release at 200 ns | the same miss |
+| Size as placed | about 37,000 cells | miss: 52,680 cells (release 1.0's and the ECO's 37) | miss: 52,643 cells |
 | Source switch, clk_core phases (own script) | >= 6.0 ns | 6.000 ns zero-delay; extracted 5.979 / 6.021 ns at ss | 6.000 ns zero-delay |
 
 Release 1.1's figures come from the ECO's sign-off run and own checks of
@@ -166,7 +169,8 @@ typical-only view and are estimates.
 | Static IR drop | <= 3% per rail | 0.59% (10.70 mV) | r24 (be55ed1) |
 | Power, high mode (workload, tt) | estimate | 116.5 mW, 45.8 mW of it in the SRAMs | r24 (be55ed1) |
 | Scan chains | 16, every chain shifts | 16 chains, 6,088 flops, pass | r24 (be55ed1) |
-| Four-state reset | no unknown control output | pass | r24 (be55ed1) |
+| Four-state reset | no unknown control output after reset | miss: `hist_valid` and `stat_error` unknown from 201 to 288 ns, checked from the release at 200 ns on the release's RTL | r24's check started 250 ns after the release |
+| Size as placed | about 37,000 cells | miss: 43,142 synthesized, 52,643 placed with taps, diodes and repeaters | r24 (be55ed1) |
 | Source switch, clk_core phases | >= 6.0 ns | 6.000 ns zero-delay on the final netlist; extracted 5.979 / 6.021 ns at ss, 5.991 / 6.009 ns at ff (high / low), the same in steady running and around the switches | r24 (be55ed1) |
 
 The project's own checks (insertion, skew, utilization, scan shift,
@@ -196,10 +200,20 @@ built by `make views` from the release layout; sign-off's rebuilt check
 compares them and passes. The GDS, netlists and SPEF of the set are built
 but not committed.
 
-The planned size in the requirements is about 37,000 placed cells, and the
-specification's locked limit reads `cells = 74000`; the synthesized netlist
-(43,142 cells) and the placed design (52,643 cells with diodes, taps and
-repeaters in r24) are within both.
+Both releases miss the planned size of about 37,000 placed cells: release
+1.0's synthesized netlist has 43,142 cells and its placed design 52,643
+(r24), and release 1.1 adds 37. The causes are synthesis's delay mapping,
+which the 12 ns period at ss needs, and the taps, antenna diodes, clock
+buffers and repeaters of the layout. Only the specification's locked limit
+(`cells = 74000`) is met.
+
+Both releases carry two function faults that main mends. A source switch
+requested before the frame gap never runs while the TDC starts each frame in
+the first cycle with `tdc_ready` at 1, and `clk_rst_n` leaves the last group
+on `hist_*` and the old flags on `stat_error` (unknown after power-up) until
+clk_core restarts, about four clk_ref cycles after the release. Their
+four-state checks passed only because they started 250 ns after the
+release.
 
 ## Release
 
