@@ -236,7 +236,8 @@ flow-checks:
 		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
 
 own-scripts:
-	( python3 tests/switch/run_switch.py && python3 tests/reset4state/run_reset4state.py ) \
+	( python3 tests/switch/run_switch.py && python3 tests/reset4state/run_reset4state.py \
+		&& python3 tests/switch/run_switch_gap.py && python3 tests/reset4state/run_clock_reset.py ) \
 		> $(TESTS)/$@.log 2>&1 && echo pass > $(TESTS)/$@.verdict || echo fail > $(TESTS)/$@.verdict
 
 # LAYOUT PICTURES

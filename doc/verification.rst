@@ -55,43 +55,77 @@ against exact rational arithmetic.
 Own scripts
 -----------
 
-======================================  ==============================================
-Script                                  Check
-======================================  ==============================================
-``tests/switch/run_switch.py``          every clk_core high and low phase at least
-                                        6.0 ns through switches both ways; RTL or a
-                                        netlist without delays
-``tests/switch/run_switch_timing.py``   through the extracted clock path at ss and ff
-                                        (source pins, enable registers, source gates,
-                                        NAND3, tree to the slowest leaf), no phase
-                                        around a switch shorter than the shortest
-                                        steady phase of the sources before and after
-                                        it; phases under 6.0 ns are reported
-``tests/reset4state/``                  Icarus, four-state: no control output and no
-                                        group field unknown from the release of both
-                                        resets on, and ``tdc_ready``, ``hist_*`` and
-                                        ``stat_error`` at 0 during reset, with clk_pll
-                                        running or held low
-``tests/lane/lane_test.py``             one lane against the stream rules at SORT_DEPTH
-                                        4 to 8
-``tests/scan/run_scan_shift.py``        a random pattern through every chain of the
-                                        final netlist; every scan flip-flop but the
-                                        ``spare_`` prefix on exactly one chain
-``scripts/spare_check.py``              spare groups complete, inputs on spare ties,
-                                        outputs unloaded but for recorded uses, every
-                                        cell of the function within 150 um of a spare
-                                        flip-flop and a spare gate
-``scripts/lef_check.py``                outline, pins, directions, uses, layers, shapes
-                                        and order of the built LEF equal to release
-                                        1.x's; antenna areas and the rest listed
-======================================  ==============================================
+========================================  ==============================================
+Script                                    Check
+========================================  ==============================================
+``tests/switch/run_switch.py``            every clk_core high and low phase at least
+                                          6.0 ns through switches both ways; RTL or a
+                                          netlist without delays
+``tests/switch/run_switch_timing.py``     through the extracted clock path at ss and ff
+                                          (source pins, enable registers, source gates,
+                                          NAND3, tree to the slowest leaf), no phase
+                                          around a switch shorter than the shortest
+                                          steady phase of the sources before and after
+                                          it; phases under 6.0 ns are reported
+``tests/switch/run_switch_gap.py``        Icarus: ``clk_sel`` changed in cycle c+100 of
+                                          the sweep both ways, and power-up with
+                                          ``clk_sel`` at 1, while the TDC offers every
+                                          frame start in the first cycle that
+                                          ``tdc_ready`` reads 1; ``clk_sel_ack`` must
+                                          match ``clk_sel`` at the next accepted start
+                                          and ``tdc_ready`` rise at the edge after it,
+                                          six frames of traffic on all lanes must give
+                                          the model's groups at ten cycles, with no
+                                          clk_core phase under 6.0 ns; RTL or a netlist
+``tests/reset4state/run_reset4state.py``  Icarus, four-state: no control output and no
+                                          group field unknown from the release of both
+                                          resets on, and ``tdc_ready``, ``hist_*`` and
+                                          ``stat_error`` at 0 during reset, with clk_pll
+                                          running or held low
+``tests/reset4state/run_clock_reset.py``  Icarus: ``clk_rst_n`` for 100 ns, 1 us, and
+                                          100 ns with clk_pll held low, 2 ns into the
+                                          cycle in which a group is on lane 1 and
+                                          ``stat_error`` shows 0011; at every clk_ref
+                                          rise from the one that ends that cycle,
+                                          ``hist_*`` must read 0 until the restarted
+                                          frame's group in s+15, and ``stat_error``
+                                          0 until that frame's s+2, then only the
+                                          flag of the new initialization;
+                                          ``tdc_ready`` must rise at the 261st clk_ref
+                                          edge after each release
+``tests/lane/lane_test.py``               one lane against the stream rules at SORT_DEPTH
+                                          4 to 8
+``tests/scan/run_scan_shift.py``          a random pattern through every chain of the
+                                          final netlist; every scan flip-flop but the
+                                          ``spare_`` prefix on exactly one chain
+``scripts/spare_check.py``                spare groups complete, inputs on spare ties,
+                                          outputs unloaded but for recorded uses, every
+                                          cell of the function within 150 um of a spare
+                                          flip-flop and a spare gate
+``scripts/lef_check.py``                  outline, pins, directions, uses, layers, shapes
+                                          and order of the built LEF equal to release
+                                          1.x's; antenna areas and the rest listed
+========================================  ==============================================
 
 Each was seen to fail on a bad input: a 10 ns clk_pll gives 5.0 ns phases, a
 run without reset leaves every output unknown, and fourteen planted RTL faults
 fail the lane test. The four-state check fails in all three scenarios on the
 RTL of releases 1.0 and 1.1, whose output registers only a clk_core edge
 clears: with the resets released at 200 ns, ``hist_valid`` and ``stat_error``
-read unknown from 201 to 288 ns, until clk_core restarts. The annotated switch run fails when a gate's enable is
+read unknown from 201 to 288 ns, until clk_core restarts. On the RTL before the
+source-switch and reset mends, the switch-gap check fails in all three runs:
+each of the six frame starts at the minimum gap (c+2096) is accepted with
+``clk_sel_ack`` still at the old value, and the switch runs only in the idle
+gap after the last frame (``tdc_ready`` and ``clk_sel_ack`` in place at
+c+2105). On the mended RTL ``clk_sel_ack`` changes in c+2103 and the start is
+accepted in c+2104, or 265 and 266 cycles after the release at power-up. The
+RTL before the mends fails the ``clk_rst_n`` check in all three runs with the old group
+(cluster 5, time 100, count 5) on ``hist_*`` and 0011 on ``stat_error`` at 8
+clk_ref edges with a 100 ns reset and at 44 with 1 us. Copies of the mended
+RTL with only ``stat_error`` or only ``hist_time`` left unmasked fail that
+check at 8 edges on the port left open, and one that starts the switch early
+at the end of a sweep but not of the initialization fails the power-up run
+alone. The annotated switch run fails when a gate's enable is
 driven straight from the source pin 0.40 ns after its edge (at ss it then
 reaches the latch 1 ps before the clock, and a 0.461 ns phase follows a
 switch) and when one clk_pll high phase after a switch is cut to 4.0 ns.

@@ -53,9 +53,13 @@ own-utilization:
 	[ $$status -eq 0 ] && grep -q "^UTILIZATION [0-9]" $(OWN)/utilization.log
 
 # SOURCE SWITCH
-# Without delays on the final netlist, the bench's switch run.
+# Without delays on the final netlist, the bench's switch run, then a change
+# of clk_sel in the sweep with the TDC starting every frame at the minimum gap.
 own-switch:
-	$(PYTHON) tests/switch/run_switch.py --netlist $(OWN_NETLIST) --build $(OWN)/switch
+	@status=0; \
+	$(PYTHON) tests/switch/run_switch.py --netlist $(OWN_NETLIST) --build $(OWN)/switch || status=1; \
+	$(PYTHON) tests/switch/run_switch_gap.py --netlist $(OWN_NETLIST) --build $(OWN)/switch_gap || status=1; \
+	exit $$status
 
 # With delays, the clock path alone. It needs the SPEF and the slowest leaf
 # of the high-rate session of own-clock. The table gives the shortest high and
@@ -85,8 +89,12 @@ own-scan:
 	$(PYTHON) tests/scan/run_scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --work $(OWN)/scan_shift
 
 # FOUR-STATE RESET
+# Also clk_rst_n in a group's output cycle, judged at every clk_ref edge.
 own-reset4state:
-	$(PYTHON) tests/reset4state/run_reset4state.py --netlist $(OWN_NETLIST) --build $(OWN)/reset4state
+	@status=0; \
+	$(PYTHON) tests/reset4state/run_reset4state.py --netlist $(OWN_NETLIST) --build $(OWN)/reset4state || status=1; \
+	$(PYTHON) tests/reset4state/run_clock_reset.py --netlist $(OWN_NETLIST) --build $(OWN)/clock_reset || status=1; \
+	exit $$status
 
 # LEF AGAINST RELEASE 1
 # Release 2.0 must be a drop-in for release 1.x, whose abstract is kept as the

@@ -32,7 +32,7 @@ def main():
     # BUILD
     args.build.mkdir(parents=True, exist_ok=True)
     program = args.build / "reset4state.vvp"
-    build = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-s", "reset4state_tb", "-o", str(program),
+    build = ["iverilog", "-g2012", "-I", str(ROOT / "tests" / "include"), "-DFUNCTIONAL", "-DUNIT_DELAY=", "-s", "reset4state_tb", "-o", str(program),
              *map(str, sources)]
     result = subprocess.run(build, capture_output=True, text=True)
     (args.build / "build.log").write_text(result.stdout + result.stderr)
