@@ -229,7 +229,10 @@ central region, 423.2 um high between the keep-outs, against 307 um with
 rotated rows. The gaps hold no rows. Beyond the 10 um keep-out, the outer
 channels keep repeater strips of rows, which global placement does not see,
 so that repair places the drivers of the read data and of clk1 beside their
-pins. The north channel also keeps 120 um of rows at its middle for the clock
+pins. Each far-edge read data net also gets a relay buffer at the mouth of
+the gap nearest its pin, because global placement puts its loads straight
+below the pin and the global router then found no route through a gap for
+the middle bits of each SRAM (runs/r28). The north channel also keeps 120 um of rows at its middle for the clock
 switch. Each SRAM carries a routing obstruction on met1 to met4 over all but
 a 1.5 um ring along its edges, because its abstract leaves openings in its
 met3 and met4 obstructions, and routes laid over them short to its wiring.

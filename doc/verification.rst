@@ -159,7 +159,8 @@ specification's bars ask for. Five mutants survived in r22; the whole runs
 r23 and r24 list four (93.3% overall, 90.0% in control), those of the first three
 rows of the table below (the window-busy row holds two), and not the
 multiplier bit, and its log does not say whether
-that mutant was drawn. None of them changes a port, so no test can catch
+that mutant was drawn. On the mended RTL of r28 the run draws it, and lists
+five survivors of the four kinds below (90.0% overall, 90.0% in control). None of them changes a port, so no test can catch
 them; the proof that would replace them did not finish within signoff's
 minute.
 

@@ -41,12 +41,35 @@ foreach bterm [$block getBTerms] {
 # keep-out in front of it, and its net is kept as it is by later repair.
 # An output's buffer also takes the read data's long wire off the macro's
 # weak driver (30 fF limit on dout1).
+#
+# The read data leaves the far edge (dout1), which faces the outer channel,
+# and must reach the central region down a gap. Global placement sees the
+# pin straight above its loads, so the router's search box held no gap for
+# the bits in the middle of an SRAM, and 56 of them crossed the SRAMs with
+# 2,529 gcell edges over (runs/r28). A relay at the mouth of the nearest gap
+# takes each of these nets there by construction.
 set keepout [expr {round($sram_keepout * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gap_centres [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend row_edges [[$inst getBBox] yMin] [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+}
+dict for {row_bottom edges} $row_edges {
+    set edges [lsort -integer [list [$core xMin] {*}$edges [$core xMax]]]
+    set centres {}
+    foreach {left right} $edges {
+        lappend centres [expr {($left + $right) / 2}]
+    }
+    dict set gap_centres $row_bottom $centres
+}
 set pin_buffers 0
+set relays 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
+    set far_side [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2 ? "north" : "south"}]
     set prefix [string trim [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] _]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -57,9 +80,11 @@ foreach inst [$block getInsts] {
         if {abs($y - [$box yMax]) < abs($y - [$box yMin])} {
             set edge_y [expr {[$box yMax] + $keepout + $row_height / 2}]
             set edge_distance [expr {[$box yMax] - $y}]
+            set edge north
         } else {
             set edge_y [expr {[$box yMin] - $keepout - $row_height / 2}]
             set edge_distance [expr {$y - [$box yMin]}]
+            set edge south
         }
         if {$edge_distance > 5 * $dbu} continue
         set name [string trim [regsub -all {[^A-Za-z0-9]+} $pin _] _]
@@ -67,6 +92,15 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal]} {
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -location $location \
                 -buffer_name ${prefix}_${name}_buffer -net_name ${prefix}_${name}
+            if {$edge eq $far_side} {
+                set gap_x [lindex [lsort -real -index 1 [lmap centre [dict get $gap_centres [$box yMin]] \
+                    {list $centre [expr {abs($centre - $x)}]}]] 0 0]
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+                    -location [list [expr {double($gap_x) / $dbu}] [expr {double($edge_y) / $dbu}]] \
+                    -buffer_name ${prefix}_${name}_relay -net_name ${prefix}_${name}_to_relay
+                set_dont_touch [get_nets ${prefix}_${name}_to_relay]
+                incr relays
+            }
         } else {
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [$net getName] -location $location \
                 -load_pins [get_pins [$inst getName]/$pin] -buffer_name ${prefix}_${name}_buffer -net_name ${prefix}_${name}
@@ -76,7 +110,7 @@ foreach inst [$block getInsts] {
         incr pin_buffers
     }
 }
-utl::info FLW 21 "$pin_buffers SRAM pins on the north and south edges buffered"
+utl::info FLW 21 "$pin_buffers SRAM pins on the north and south edges buffered, $relays read data nets relayed at a gap"
 
 # DESIGN RULES
 source $root/flow/place_util.tcl

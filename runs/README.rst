@@ -282,3 +282,11 @@ the first synthesis.
      - 31 (trials 1, 2, first route), 0 (trial 3, first route), 47 (trial 3, whole route after repair)
      - see the record
      - 448,287 (trial 3, global route)
+   * - `r28 <r28_mended_rtl_layout.rst>`_ mended RTL: function checks, read data relayed at the gaps
+     - global route (first route and trials)
+     - +0.84 (place, with the relays), +0.89 (without)
+     - 0 at placement
+     - not read
+     - 2,529 (first route, 8 threads, no relays); see the record for the trials
+     - not routed
+     - see the record

@@ -1,0 +1,102 @@
+Layout of the mended RTL: read data relayed at the gaps
+=======================================================
+
+The RTL now mends two faults of releases 1.0 and 1.1: a source switch that
+frame starts at the minimum gap could starve, and ``clk_rst_n`` leaving the
+last group on ``hist_*`` and the old flags on ``stat_error`` while clk_core
+stood still. This record covers the function checks of that RTL and the
+start of its layout with main's flow, built from an empty folder on r26's
+machine (15 cores at 2.0 GHz, 48 GB).
+
+Function checks
+---------------
+
+On commit 33bd82c, ``signoff run --only lock,design,bench,coverage,mutants
+-j 4``: the locked bench passes 17 of 17, coverage is 100% of 264 lines and
+121 branches, and 90.0% of mutants are caught overall (27 of 30) and 90.0%
+in control (18 of 20). The survivors are the four kinds listed in the
+verification notes, the multiplier bit among them this time.
+
+The own simulations, each run on the RTL before the mend and after it:
+
+=============================  ==========================================  =====================
+Check                          Before                                      After
+=============================  ==========================================  =====================
+four-state reset, from the     ``hist_valid``, ``stat_error`` unknown      pass, 3 scenarios
+release                        from 201 to 288 ns, 3 of 3 scenarios fail
+switch at the minimum gap,     ``clk_sel_ack`` never changes in six        ``clk_sel_ack`` at
+change in the sweep            frames, both directions                     c+2103, start at
+                                                                           c+2104
+switch at the minimum gap,     block stays on clk_ref                      ``clk_sel_ack`` 265
+power-up with ``clk_sel`` 1                                                cycles after release
+``clk_rst_n`` of 100 ns in a   group and flags on the pins at 8 clk_ref    0 edges
+group's output cycle           edges (44 with 1 us)
+=============================  ==========================================  =====================
+
+A change of ``clk_sel`` on the pins in cycle c+2094 or c+2095 of a sweep
+passes the synchronizer only in the gap and still loses to a frame start
+in the first gap cycle. It is carried out after the next frame, by the
+interface note's rule 1, and the note gives c+2093 as the last cycle that
+is seen in time.
+
+Read data across the SRAMs
+--------------------------
+
+The first global route of the mended RTL (8 threads) ran its 50 extra
+iterations twice, dropping the clock trunks' non-default rules in between,
+and ended after 26 minutes with an overflow of 2,529 (met2 2,287):
+
+=================================  =========
+Region                             Overflow
+=================================  =========
+over the SRAMs, vertical           2,281
+central region, horizontal         186
+central region, vertical           11
+SRAM gaps                          7
+outer channels                     3
+=================================  =========
+
+Each overflowed edge over an SRAM had capacity 0 and usage 1. They belong to
+56 ``mem_read_data`` nets, the read data of the middle bits of each SRAM
+(bits 11 to 20 mostly), routed straight across the macro from the buffer at
+its far-edge pin (``dout1``) to the multiplexer below. The SRAM's
+obstructions cover met1 to met4, and the gaps, which carry the other read
+data around the macros, had no overflow. Global placement sees each such
+pin straight above its loads, so these nets' search for a route held no gap.
+
+Each far-edge read data net now gets a second ``buf_4`` at the mouth of the
+nearest gap, in the outer channel (``flow/repair_place.tcl``), so that its
+route runs along the channel and down the gap by construction: 248 relays,
+setup after placement +0.84 ns (+0.89 ns without them). A global route of
+that placement with three extra iterations read an overflow of 605, of which
+49 over the SRAMs and 439 horizontal in the central region, mostly at
+x 700 to 800 um over the full height of the region.
+
+The horizontal overflow lay in two bands over the full height of the
+central region, x 680 to 840 um and 1,120 to 1,360 um, in the lanes of the
+two middle SRAM columns, where the west-east traffic (input pins to lanes 2,
+3, 6 and 7, the outputs of the western lanes to the east edge) passes the
+lanes' own wiring. Three trials from global placement, each to a first
+global route of 15 extra iterations a round, were stopped with the overflow
+standing:
+
+=====================================  ==================  =================================
+Trial (with the relays)                Setup at placement  First global route
+=====================================  ==================  =================================
+6 threads in place of 8                +0.84 ns            overflow after 72 iterations
+routability-driven global placement    +0.09 ns            overflow after 21 iterations
+placement density 0.55 for 0.60        +0.06 ns            overflow, route not finished
+=====================================  ==================  =================================
+
+On the 8-thread placement with the relays, a global route with the
+horizontal layers' capacity adjustments lowered from 0.5 to 0.4 on met1 and
+from 0.2 to 0.1 on met3 ended after 27 extra iterations with no overflow
+(met1 52.2%, met2 52.2%, met3 53.1%, met4 24.4% of the adjusted capacity
+used). The flow now uses those adjustments in every global route session
+(``flow/groute_util.tcl``), and the build continues from the global route.
+
+Not run yet
+-----------
+
+The detailed route, the ECO rounds, the views, the sign-off run and the own
+checks on a layout of this RTL.

@@ -21,44 +21,44 @@ routed block of release 1.0 is `runs/layout_routed.png`.
 
 ## Status
 
-Release 2.0 is **not signed off** and no layout of it is complete yet. What
-main holds for it:
+Main is **not signed off**: no layout of its RTL is complete. It holds
+release 1.1's function with two faults of releases 1.0 and 1.1 mended, and
+main's flow for a new implementation of the block.
 
-- Release 1.1's function in the RTL (ECO 1 folded in from its patch, without
-  its constraint change) and release 1.1's testbench, locked. The bench passes
-  on the RTL with coverage at 100% of lines and branches and 93.3% of
-  mutants caught (90.0% in control), in CI on commit 43df7e9.
-- Spare cells designed in at placement (`flow/spare_cells.tcl`), kept off the
-  scan chains and the clock tree, with their own check (`make own-spare`).
-- The LEF abstract of release 1.x kept as the drop-in reference
-  (`views/release1/alnilam_cf.lef`) and an own check of release 2.0's LEF
-  against it (`make own-lef`).
-- A closure that works from the causes that release 1.0's records show: each
-  lane's input registers placed with their lane, a buffer of its own at every
-  SRAM pin on the north and south edges, the south SRAM row's central edge
-  0.8 um below a 6.9 um grid line, routed-layer RC scaled to the kit's
-  extraction, setup repaired to a margin before the route, antenna diodes put
-  in before the last repair on the global route, in a session of its own,
-  repeaters kept off the SRAMs, and at most two ECO rounds after the route,
-  each recording the nets it routed again.
-- `make signoff` builds the layout and its views, runs the recorded sign-off
-  run beside the own checks, then the release run, and writes each stage's
-  time to `build/flow/stage_times.txt`, which `scripts/stage_times.py` sets
-  against the budgets of `runs/stage_budgets.txt`.
+- A change of `clk_sel` seen before the frame gap now holds `tdc_ready` at 0
+  from the first gap cycle until the switch has completed, so a TDC that
+  starts each frame at the minimum gap can no longer starve the switch.
+  Either reset now forces `hist_*` and `stat_error` to 0 at once, as it did
+  `tdc_ready`, so no group or flag stays on the pins while `clk_rst_n` stops
+  clk_core (interface note, sections "Clock source switch" and "Reset and
+  initialization").
+- Function checks on the mended RTL (runs/r28): the locked bench 17 of 17,
+  coverage 100% of lines and branches, mutants 90.0% overall and 90.0% in
+  control. The own simulations of both faults fail on the RTL before the
+  mend and pass on main: the four-state check from the release, the switch
+  with frame starts at the minimum gap, and `clk_rst_n` in a group's output
+  cycle.
+- The flow adds spare cells for metal-only changes with their own check,
+  the LEF check against release 1.x's abstract, the closure changes of
+  runs/r27, and a relay at a gap for each far-edge read data net (runs/r28).
 
-Trial runs of this flow (runs/r27): setup at placement reads +0.97 ns
-against release 1.0's +0.09 ns, the first global route ends with no overflow
-(65 in release 1.0) in 8 minutes (22), and the global route stage ends at
-+0.24 ns setup with the scaled RC. A layout of the flow before its last
-two changes (trial 2) routed to 0 violations in 1 h 47 min, followed by
-antenna rounds of about 40 minutes each, and, extracted
-by the flow, read +0.412 ns setup at ss in the high mode, against release
-1.0's -0.600 ns, with +0.083 ns hold and one net over the slew limit.
-Open: the whole route of the repaired design still has an overflow of 47,
-one over in 14 gcells; no layout of the present flow has been routed in
-detail, so the ECO rounds, the views, the sign-off run, the own checks on a
-layout and a build from an empty folder within 6 hours are not measured
-yet.
+| Target | Limit | Main | Run |
+|---|---|---|---|
+| Bench, coverage, mutants | 17 of 17; 90%; 85% and 70% | 17 of 17; 100% and 100%; 90.0% and 90.0% | r28 (33bd82c) |
+| Four-state reset (own script, RTL) | no unknown control output after reset | pass from the release, 3 scenarios | r28 |
+| Source switch at the minimum gap (own script, RTL) | switch in the gap | pass, both ways and at power-up | r28 |
+| Size as placed | about 37,000 cells | miss: 43,885 synthesized; 59,833 at placement with 12,964 taps, 880 spares and 832 SRAM pin buffers and relays | r28 |
+| Global route overflow | 0 | miss: 2,529 without the relays, layout not complete | r28 |
+
+The size misses the requirements' figure from synthesis on: the delay
+mapping that the 12 ns period at ss needs, then the taps, spares, buffers,
+diodes and repeaters of the layout. Only the specification's locked limit
+(`cells = 74000`) is met, and the miss stands in the pending list.
+
+Open: the global route of the mended RTL's placement does not end without
+overflow (runs/r28), so the detailed route, the ECO rounds, the views, the
+sign-off run and the own checks on a layout of main are not run. The
+release 2.0 work of runs/r27 stands as it was.
 
 ## Releases 1.1 and 1.0
 
@@ -269,10 +269,12 @@ layout of run r26.
   ECO's final database and chain record) all pass: insertion 2.934 / 3.196 /
   3.438 ns and skew 0.504 ns at ss (high mode), 0.159 ns at ff; utilization
   46.0%; scan shift on 16 chains (6,092 flops, 447 shift cycles); the
-  four-state reset; the switch without delays (no phase under 6.000 ns) and
+  four-state reset as it then ran, starting 250 ns after the release (from
+  the release it fails); the switch without delays (no phase under 6.000 ns) and
   with the extracted clock path (5.979 / 6.021 ns at ss, 5.991 / 6.009 ns at
   ff, the same around the switches as in steady running).
-- **Open items that sign-off does not judge**: the worst setup path keeps
+- **Open items that sign-off does not judge**: the two function faults and
+  the size miss above; the worst setup path keeps
   7 ps; the router moved 539 neighbours of the change's 63 nets, since the
   change strips whole nets that only gain a pin (runs/r26); and release
   1.0's open items below.
@@ -301,7 +303,8 @@ Release 1.0 is made from the layout of run r24.
 - **Release run** (`signoff run signoff/alnilam_cf.toml --release` on the
   same layout): `SIGNOFF PASS alnilam_cf: 31 passed; not applicable: frozen,
   levels, faults`. Nothing is open in the sign-off configuration.
-- **Open items that sign-off does not judge**: the global route's 65
+- **Open items that sign-off does not judge**: the two function faults and
+  the size miss above, the global route's 65
   one-over gcell edges, the 5.979 ns high phase of the delay-annotated switch
   run at ss (duty-cycle distortion, the same in steady running), and the
   four mutants that survive within the specification's bars, as the Status
@@ -313,7 +316,8 @@ start and gives the route of r24, which is the one released.
 
 ## RTL freeze
 
-The RTL is frozen again with release 1.1's function, and so is the outline:
+The RTL is frozen again with release 1.1's function and the mends of the
+source switch and of the reset outputs, and so is the outline:
 
 | Quantity | Value |
 |---|---|
