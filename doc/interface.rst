@@ -240,9 +240,10 @@ A change seen before the gap state begins (in a frame, the drain, the sweep or
 the initialization) holds ``tdc_ready`` at 0 from the first gap cycle until the
 switch has completed, so it is carried out in that gap whatever cycle the TDC
 picks for the next frame start. After a frame end in cycle c, a change on the
-pins by cycle c+2093 is seen in time, and a later one is acted on by rule 1. The request cannot change again until
-``clk_sel_ack`` matches it, so a reversal of ``clk_sel`` during a switch is
-acted on when the first switch has completed, with ``tdc_ready`` still 0. The power controller may stop clk_pll only after
+pins by cycle c+2093 is seen in time, and a later one is acted on by rule 1.
+The request cannot change again until ``clk_sel_ack`` matches it, so a reversal
+of ``clk_sel`` during a switch is acted on when the first switch has completed,
+with ``tdc_ready`` still 0. The power controller may stop clk_pll only after
 ``clk_sel_ack`` has fallen. Latency stays ten cycles after a switch.
 
 In scan test (``test_mode`` at 1) both functional gates are held closed and
