@@ -93,10 +93,28 @@ horizontal layers' capacity adjustments lowered from 0.5 to 0.4 on met1 and
 from 0.2 to 0.1 on met3 ended after 27 extra iterations with no overflow
 (met1 52.2%, met2 52.2%, met3 53.1%, met4 24.4% of the adjusted capacity
 used). The flow now uses those adjustments in every global route session
-(``flow/groute_util.tcl``), and the build continues from the global route.
+(``flow/groute_util.tcl``), and the build continued from the global route:
+
+=============================================  ==========================
+Global route stage (8 threads)                 Mended RTL, relays
+=============================================  ==========================
+First global route                             0 overflow, 478 s
+Antenna repair, five iterations                8,591 diodes, 55 jumpers
+Whole route after two repair passes            overflow 13
+Setup after the third repair pass (estimate)   -0.235 ns, one endpoint
+Hold                                           no violation
+Stage time                                     767 s
+=============================================  ==========================
+
+The whole route's 13 gcell edges, one or two over, lie at the middle of the
+north outer channel beside the clock switch (x 980 to 1,090 um) and in the
+gap west of lane 1's SRAM (x 510 um). The one setup endpoint is
+``u_threshold_unit.background_q[5]``. The antenna check on the global route
+still lists 347 nets over the ratio, which the detailed route stage repairs
+again before it routes.
 
 Not run yet
 -----------
 
-The detailed route, the ECO rounds, the views, the sign-off run and the own
+The detailed route was started at the end of this record. The ECO rounds, the views, the sign-off run and the own
 checks on a layout of this RTL.

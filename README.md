@@ -48,17 +48,18 @@ main's flow for a new implementation of the block.
 | Four-state reset (own script, RTL) | no unknown control output after reset | pass from the release, 3 scenarios | r28 |
 | Source switch at the minimum gap (own script, RTL) | switch in the gap | pass, both ways and at power-up | r28 |
 | Size as placed | about 37,000 cells | miss: 43,885 synthesized; 59,833 at placement with 12,964 taps, 880 spares and 832 SRAM pin buffers and relays | r28 |
-| Global route overflow | 0 | miss: 2,529 without the relays, layout not complete | r28 |
+| Global route overflow | 0 | first route 0; whole route after repair 13 | r28 |
 
 The size misses the requirements' figure from synthesis on: the delay
 mapping that the 12 ns period at ss needs, then the taps, spares, buffers,
 diodes and repeaters of the layout. Only the specification's locked limit
 (`cells = 74000`) is met, and the miss stands in the pending list.
 
-Open: the global route of the mended RTL's placement does not end without
-overflow (runs/r28), so the detailed route, the ECO rounds, the views, the
-sign-off run and the own checks on a layout of main are not run. The
-release 2.0 work of runs/r27 stands as it was.
+Open: the layout of main is routed globally (first route without overflow,
+13 gcell edges over after the repair passes, setup -0.235 ns on one endpoint
+in the estimate, runs/r28) and its detailed route is not complete, so the ECO
+rounds, the views, the sign-off run and the own checks on a layout of main
+are not run. The release 2.0 work of runs/r27 stands as it was.
 
 ## Releases 1.1 and 1.0
 
