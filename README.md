@@ -335,7 +335,7 @@ CI runs coverage (`signoff --only coverage`) with the bench on every change.
     make place         # synthesis, floorplan, power grid, taps, scan flops, spare cells, placement and repair
     make gds           # scan chains, clock tree, routing, fill, up to two ECO rounds, the final stage and the GDS
     make signoff       # the layout and its views, the recorded sign-off run beside the own checks, then the release run
-    make own-checks    # only the own checks: insertion and skew, utilization, switch, scan shift, four-state reset, LEF, spare cells
+    make own-checks    # only the own checks: insertion and skew, utilization, switch (with frame starts at the minimum gap), scan shift, four-state reset and clk_rst_n in traffic, LEF, spare cells
     make picture       # the floorplan picture and the routed picture from the final DEF
     make views         # the hand-off views into views/, and the port tables compared with release 1.1's
 
@@ -368,3 +368,4 @@ reader, Verilator 5, Icarus Verilog, the sky130A kit with `sky130_fd_sc_hd` and
 | `runs/` | the table of runs, their records and the layout pictures |
 | `views/` | the hand-off views that are committed: LEF abstract, SDC per mode, Liberty per mode and corner; release 1.x's LEF as the drop-in reference; release 1.1's Liberty models |
 | `signoff/alnilam_cf_eco1.limits.toml` | the specification's limits of ECO 1, kept as the lock's copy |
+| `eco/eco1/` | ECO 1's patch and scripts as release 1.1 ran them at b17ae7e; main's build and CI do not use them |
