@@ -283,10 +283,10 @@ the first synthesis.
      - see the record
      - 448,287 (trial 3, global route)
    * - `r28 <r28_mended_rtl_layout.rst>`_ mended RTL: function checks, read data relayed at the gaps
-     - global route (first route and trials)
-     - +0.84 (place, with the relays), +0.89 (without)
+     - detailed route, first ECO round started
+     - +0.84 (place, with the relays), -0.235 (global route, estimate), -0.207 (extracted, before the first round)
      - 0 at placement
-     - not read
-     - 2,529 (first route, 8 threads, no relays); see the record for the trials
-     - not routed
+     - +0.045 (ff, extracted)
+     - 2,529 (first route, 8 threads, no relays); 0 with the relays and the new adjustments, 13 after repair
+     - 0 (router)
      - see the record

@@ -113,8 +113,33 @@ gap west of lane 1's SRAM (x 510 um). The one setup endpoint is
 still lists 347 nets over the ratio, which the detailed route stage repairs
 again before it routes.
 
+Detailed route
+--------------
+
+The detailed route stage repaired the global route's antennas again (2,557
+diodes in five iterations, 0 nets over the ratio on the global route), then
+routed in one call (14 threads): 58,336 violations after the first pass,
+0 after the 22nd, 5,545 s for the stage (budget 130 minutes). The detailed
+route's own antenna check listed 65 nets over the ratio, which the stage now
+leaves to the first ECO round. Fill took 7 s and each extraction 25 s.
+
+The first ECO round's session, with the flow's extraction of the filled
+layout (high-rate mode, ss and ff), read before its edits:
+
+=====================================  ==========================
+Figure                                 ``12_fill``, extracted
+=====================================  ==========================
+Setup at ss                            -0.207 ns
+Hold at ff                             +0.045 ns
+Nets over 90% of slew or capacitance   14
+Nets over the antenna ratio            65
+=====================================  ==========================
+
+It raised 7 drivers, split 7 nets by a repeater, repaired setup and hold to
+its margins and routed 227 nets again.
+
 Not run yet
 -----------
 
-The detailed route was started at the end of this record. The ECO rounds, the views, the sign-off run and the own
+The rest of the first ECO round, the second round, the views, the sign-off run and the own
 checks on a layout of this RTL.

@@ -49,17 +49,18 @@ main's flow for a new implementation of the block.
 | Source switch at the minimum gap (own script, RTL) | switch in the gap | pass, both ways and at power-up | r28 |
 | Size as placed | about 37,000 cells | miss: 43,885 synthesized; 59,833 at placement with 12,964 taps, 880 spares and 832 SRAM pin buffers and relays | r28 |
 | Global route overflow | 0 | first route 0; whole route after repair 13 | r28 |
+| Router violations | 0 | 0 (22 passes, 92 minutes) | r28 |
 
 The size misses the requirements' figure from synthesis on: the delay
 mapping that the 12 ns period at ss needs, then the taps, spares, buffers,
 diodes and repeaters of the layout. Only the specification's locked limit
 (`cells = 74000`) is met, and the miss stands in the pending list.
 
-Open: the layout of main is routed globally (first route without overflow,
-13 gcell edges over after the repair passes, setup -0.235 ns on one endpoint
-in the estimate, runs/r28) and its detailed route is not complete, so the ECO
-rounds, the views, the sign-off run and the own checks on a layout of main
-are not run. The release 2.0 work of runs/r27 stands as it was.
+Open: the layout of main is routed (first global route without overflow,
+13 gcell edges over after the repair passes; detailed route 0 violations in
+92 minutes; extracted by the flow, setup -0.207 ns at ss and hold +0.045 ns
+at ff before the first ECO round, runs/r28), but the ECO rounds, the views,
+the sign-off run and the own checks on it are not complete. The release 2.0 work of runs/r27 stands as it was.
 
 ## Releases 1.1 and 1.0
 
