@@ -136,7 +136,11 @@ Nets over the antenna ratio            65
 =====================================  ==========================
 
 It raised 7 drivers, split 7 nets by a repeater, repaired setup and hold to
-its margins and routed 227 nets again.
+its margins and stripped 227 nets for the route (8 threads). The router's
+first pass on that layout listed 16,592 violations, since a call on a routed
+database starts its pass schedule again and rips up widely, so the round
+takes far more than its budget of 30 minutes; it was still routing when this
+record was written.
 
 Not run yet
 -----------
