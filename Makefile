@@ -104,16 +104,17 @@ $(eval $(call stage,11_route.odb,fill,12_fill.odb))
 # ECO ROUNDS
 # At most two rounds after the route, each from the layout before it and
 # that layout's own extraction, one corner a session. The third argument
-# names the router's report of the layout that a round starts from.
+# names the router's report of the layout that a round starts from, the
+# fourth the round's script and the fifth the further files it reads.
 define eco_round
 $(STAMPS)/$(2): $(BUILD)/$(1).odb $(BUILD)/spef/$(1)_ss.spef $(BUILD)/spef/$(1)_ff.spef $(MACRO_VIEWS) FORCE
 	@$$(STAMP) $$@ $(BUILD)/$(1).odb $(BUILD)/spef/$(1)_ss.spef $(BUILD)/spef/$(1)_ff.spef flow/eco_round.tcl flow/eco_util.tcl \
-		flow/place_util.tcl flow/route_diff.py $(FLOW_TCL) $(MACRO_VIEWS)
+		flow/place_util.tcl flow/route_diff.py $(FLOW_TCL) $(MACRO_VIEWS) $(5)
 
 $(BUILD)/$(2).odb: $(STAMPS)/$(2)
 	mkdir -p $(LOGS)
 	$$(call timed,$(2),FLOW_ECO_SOURCE=$(1) FLOW_ECO_STAGE=$(2) FLOW_ECO_ROUTE_REPORT=$(3)_drc.rpt \
-		$(RUN) flow/eco_round.tcl 2>&1 | tee $(LOGS)/$(2).log)
+		$(RUN) $(4) 2>&1 | tee $(LOGS)/$(2).log)
 endef
 
 $(BUILD)/spef/%_ss.spef: $(BUILD)/%.odb flow/extract.tcl
@@ -122,8 +123,10 @@ $(BUILD)/spef/%_ss.spef: $(BUILD)/%.odb flow/extract.tcl
 $(BUILD)/spef/%_ff.spef: $(BUILD)/%.odb flow/extract.tcl
 	$(call timed,extract_$*_ff,FLOW_STAGE=$* FLOW_CORNER=ff $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*_ff.log)
 
-$(eval $(call eco_round,12_fill,13_eco,11_route))
-$(eval $(call eco_round,13_eco,14_eco,13_eco))
+# An ECO round routes as the detailed route does, on all cores but one.
+$(BUILD)/13_eco.odb $(BUILD)/14_eco.odb: private export FLOW_THREADS = $(ROUTE_THREADS)
+$(eval $(call eco_round,12_fill,13_eco,11_route,flow/eco_round.tcl))
+$(eval $(call eco_round,13_eco,14_eco,13_eco,flow/eco_late.tcl,flow/eco_late.tcl flow/eco_late_util.tcl))
 $(eval $(call stage,14_eco.odb,final,6_final.odb))
 
 # GDS

@@ -373,3 +373,11 @@ Build from an empty folder, sign-off included  6 hours on 15 cores at 2.0 GHz,
 =============================================  ==================================
 
 A round whose layout is inside its margins passes it through unchanged.
+A round mends setup on the extracted timing: on the worst path to each
+endpoint under its margin, a cell with over 0.4 ns of output slew gets twice
+its drive, and a logic cell at its strongest a ``buf_8`` beside it. Only new
+and resized cells move in its legalization. Diodes go in before its route at
+the pins that the antenna check of the routed wires lists. The second round
+also moves the first round's diodes that stand over 20 um from their pins,
+and routes again any net at an SRAM output pin over the pin's capacitance
+limit (runs/r28).

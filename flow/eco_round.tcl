@@ -81,14 +81,33 @@ dict for {name net} $nets {
 utl::info FLW 132 "$raised drivers raised, $split nets split by a repeater"
 
 # The flow's extraction and sign-off's differ by some tens of picoseconds,
-# so setup is repaired to a margin above zero.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# so setup is mended to a margin above zero.
+lassign [eco_mend_paths $stage $eco_setup_margin $eco_path_slew 4] path_raised path_split
+utl::info FLW 143 "paths under the margin: $path_raised cells raised, $path_split nets split"
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
-eco_unlock $locked
+
+# ANTENNAS
+# Diodes go in before the edits are routed, so that their nets are routed
+# in the same call: at each pin that the check of the routed wires lists,
+# and where the resizer's repair finds the global route's estimate over the
+# ratio with a margin, since the nets of the edits are routed anew.
+if {$before_antennas > 0} {
+    eco_pin_diodes $stage $build/reports/${stage}_antennas_before.rpt
+    hold_sram_pin_nets 0
+    repair_antennas -ratio_margin 10
+    hold_sram_pin_nets 1
+}
+
+# LEGALIZATION
+# Only added and resized cells move: in runs/r28 a legalization with every
+# cell free moved neighbours as well, and the round routed 227 nets again.
+set moving [eco_unlock_changed $masters_before]
 move_off_macros $before_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {800 800}
+eco_unlock $locked
 check_placement -verbose
+utl::info FLW 144 "$moving added or resized cells legalized among locked neighbours"
 
 # REROUTE
 set changed [eco_strip_changed $before]
@@ -98,7 +117,7 @@ puts $channel [join $changed \n]
 close $channel
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -output_drc $build/reports/${stage}_drc.rpt -verbose 1
-set left [eco_repair_antennas $stage 3 10]
+set left [eco_repair_antennas $stage 3]
 utl::info FLW 111 "$left antenna nets left"
 write_def $build/${stage}_routed.def
 
@@ -119,7 +138,7 @@ if {![regexp {ROUTES rerouted (\d+) changed (\d+) neighbours (\d+)} $compare -> 
 lassign [eco_cell_changes $masters_before] added resized
 eco_write_record $stage [list setup_before $before_setup hold_before $before_hold nets_changed [llength $changed] \
     nets_rerouted $rerouted neighbours_moved $neighbours cells_added $added cells_resized $resized \
-    drivers_raised $raised nets_split $split antenna_nets_before $before_antennas antenna_nets_left $left]
+    drivers_raised $raised nets_split $split path_cells_raised $path_raised path_nets_split $path_split antenna_nets_before $before_antennas antenna_nets_left $left]
 file delete $build/${stage}_start.def $build/${stage}_routed.def
 
 write_db $build/$stage.odb

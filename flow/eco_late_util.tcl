@@ -1,0 +1,127 @@
+# PROCEDURES OF THE SECOND ECO ROUND
+# Read after flow/eco_util.tcl by flow/eco_late.tcl.
+#
+# The first round puts each diode at the origin of the cell whose pin it
+# serves. For an SRAM pin that is the macro's corner: in runs/r28 ten of the
+# first round's 92 diodes stood 22 to 566 um from the nearest gate pin of
+# their nets, nine of them on SRAM pin nets, and the wires to three of them
+# left the net of lane 4's csb1 over the antenna ratio (met3 side area
+# 14,937 times the gate's, where its diodes allow 5,565). This round moves
+# every such diode of an ECO round to the nearest gate pin of its net, new
+# ones included, so that the legalization puts it beside that pin and the
+# net is routed again, and routes only changed nets after its own route.
+
+set eco_diode_reach 20.0    ;# um from a diode to the nearest gate pin of its net
+
+# The nearest input pin of another cell on a diode's net: its place in DBU
+# and its distance in microns, or an empty list.
+proc eco_diode_pin {inst} {
+    set diode [$inst findITerm DIODE]
+    set net [$diode getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    lassign [$inst getLocation] dx dy
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst || [$iterm getIoType] ne "INPUT"} continue
+        if {[[[$iterm getInst] getMaster] getName] eq [[$inst getMaster] getName]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} continue
+        set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / $dbu}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $x $y $distance]
+        }
+    }
+    return $best
+}
+
+# Each diode moves once: the legalization may leave it further than the
+# reach, beside an SRAM pin outside the macro's keep-out, and a diode moved
+# again in each antenna repair had its net routed again each time.
+proc eco_move_diodes_to_pins {} {
+    global eco_diode_reach eco_diodes_moved
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match eco_*_diode_* [$inst getName]] || [dict exists $eco_diodes_moved [$inst getName]]} continue
+        set pin [eco_diode_pin $inst]
+        if {$pin eq "" || [lindex $pin 2] <= $eco_diode_reach} continue
+        $inst setPlacementStatus PLACED
+        $inst setLocation [lindex $pin 0] [lindex $pin 1]
+        dict set eco_diodes_moved [$inst getName] 1
+        incr moved
+    }
+    return $moved
+}
+set eco_diodes_moved [dict create]
+
+rename eco_pin_diodes eco_pin_diodes_at_cells
+proc eco_pin_diodes {stage report} {
+    set count [eco_pin_diodes_at_cells $stage $report]
+    set moved [eco_move_diodes_to_pins]
+    utl::info FLW 150 "$moved diodes of the ECO rounds moved to the gate pins of their nets"
+    return $count
+}
+
+# ROUTES OF THE ANTENNA REPAIRS
+# The round's own route takes the trunk and band nets again whole, as the
+# first round does, but a repair after it routes only the nets whose pins
+# changed, since it moves no cell but its diodes.
+#
+# The round's own route also takes again each net at an SRAM output pin over
+# the pin's capacitance limit, which the first round leaves alone, as it
+# reads an SRAM pin's own limits for slew only. In runs/r28 the detailed
+# route took the net from lane 0's dout1[27] to its buffer 16 um above on a
+# loop of about 340 um along the SRAM's edge (52 fF against 27.56 fF).
+rename eco_strip_changed eco_strip_changed_with_trunks
+proc eco_strip_changed {before} {
+    global eco_trunks_routed
+    if {!$eco_trunks_routed} {
+        set eco_trunks_routed 1
+        set changed [eco_strip_changed_with_trunks $before]
+        foreach name [eco_sram_capacitance_nets] {
+            if {$name in $changed} continue
+            set wire [[[ord::get_db_block] findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend changed $name
+            utl::info FLW 151 "$name: over the capacitance limit of its SRAM pin, routed again"
+        }
+        return $changed
+    }
+    set block [ord::get_db_block]
+    set changed {}
+    dict for {name entries} [eco_net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend changed $name
+    }
+    return $changed
+}
+set eco_trunks_routed 0
+
+# Nets at SRAM output pins over the pins' capacitance limits, from the
+# check's own report.
+proc eco_sram_capacitance_nets {} {
+    utl::teeStringBegin
+    report_check_types -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set nets {}
+    foreach line [split $text \n] {
+        if {[string first VIOLATED $line] < 0} continue
+        if {![regexp {^(\S+)\s} $line -> pin_name]} {
+            utl::error FLW 152 "a violation line that this script does not read: $line"
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "OUTPUT"} continue
+        lappend nets [[$iterm getNet] getName]
+    }
+    return [lsort -unique $nets]
+}
