@@ -282,11 +282,11 @@ the first synthesis.
      - 31 (trials 1, 2, first route), 0 (trial 3, first route), 47 (trial 3, whole route after repair)
      - see the record
      - 448,287 (trial 3, global route)
-   * - `r28 <r28_mended_rtl_layout.rst>`_ mended RTL: function checks, read data relayed at the gaps
-     - detailed route, first ECO round started
-     - +0.84 (place, with the relays), -0.235 (global route, estimate), -0.207 (extracted, before the first round)
+   * - `r28 <r28_mended_rtl_layout.rst>`_ mended RTL: function checks, read data relayed at the gaps, ECO rounds on the extracted timing
+     - sign-off run (FAIL: electrical, one SRAM pin) and own checks
+     - +0.84 (place, with the relays), -0.207 (extracted, before the first round), +0.138 (after it), +0.134 (sign-off, high mode at ss)
      - 0 at placement
-     - +0.045 (ff, extracted)
+     - +0.041 (ff, sign-off)
      - 2,529 (first route, 8 threads, no relays); 0 with the relays and the new adjustments, 13 after repair
-     - 0 (router)
-     - see the record
+     - 0 (router, each round)
+     - 444,070 (cells, sign-off)

@@ -4,8 +4,8 @@ Layout of the mended RTL: read data relayed at the gaps
 The RTL now mends two faults of releases 1.0 and 1.1: a source switch that
 frame starts at the minimum gap could starve, and ``clk_rst_n`` leaving the
 last group on ``hist_*`` and the old flags on ``stat_error`` while clk_core
-stood still. This record covers the function checks of that RTL and the
-start of its layout with main's flow, built from an empty folder on r26's
+stood still. This record covers the function checks of that RTL and its
+layout with main's flow, to the sign-off run and the own checks, built from an empty folder on r26's
 machine (15 cores at 2.0 GHz, 48 GB).
 
 Function checks
@@ -135,15 +135,230 @@ Nets over 90% of slew or capacitance   14
 Nets over the antenna ratio            65
 =====================================  ==========================
 
-It raised 7 drivers, split 7 nets by a repeater, repaired setup and hold to
-its margins and stripped 227 nets for the route (8 threads). The router's
-first pass on that layout listed 16,592 violations, since a call on a routed
-database starts its pass schedule again and rips up widely, so the round
-takes far more than its budget of 30 minutes; it was still routing when this
-record was written.
+First ECO round
+---------------
 
-Not run yet
------------
+The round as it stood (8 threads) raised 7 drivers and split 7 nets by a
+repeater for the slew and capacitance misses, and its ``repair_timing``
+resized 7 cells and swapped the pins of one, which moved the worst slack in
+its own reading from -0.207 ns to -0.205 ns (``RSZ-0062``, ``EST-0027``: the
+resizer weighed its moves on wire-load estimates). Its legalization, with
+every cell free, moved neighbours of the resized cells (1,800 um in all),
+and the round stripped 227 nets. The router's first pass on that layout
+listed 16,592 violations, the third 5,080 at 70%, about ten minutes a pass;
+the session ended there.
 
-The rest of the first ECO round, the second round, the views, the sign-off run and the own
-checks on a layout of this RTL.
+The two paths behind the setup miss, read on the extraction of
+``12_fill`` at ss:
+
+- ``u_threshold_unit.background_q[5]``, -0.207 ns: lane 1's read data
+  (``dout1[22]``, launched on the falling edge) through its SRAM buffer, its
+  relay and two ``buf_16`` wire repeaters across the die (1.76 ns from the
+  SRAM pin to the first gate), then an ``o2111ai_4`` driving 0.068 pF at a
+  slew of 0.70 ns (0.671 ns, and 0.493 ns in the ``a21oi_2`` after it).
+- lane 6's ``aged[248]`` to ``aged[251]``, -0.08 to -0.03 ns: the window's
+  enable through a chain of four ``buf_2``, ``clkbuf_4`` and ``buf_4``
+  each driving 13 to 21 loads at slews of 0.46 to 0.85 ns (0.83 to 0.91 ns
+  each).
+
+The round now mends such paths itself, with the extracted timing
+(``eco_mend_paths`` in ``flow/eco_util.tcl``): on the worst path to each
+endpoint under the round's margin of 0.15 ns, a cell whose output slew is
+over 0.4 ns gets twice its drive, or the strongest of its family, and a
+logic cell already at its strongest gets a ``buf_8`` beside it. Rounds of
+this repeat on the new timing, since a resized cell keeps its net's
+extracted wires. The legalization now moves only new and resized cells,
+with every other cell locked, and diodes go in before the route at each pin
+that the antenna check of the routed wires lists, besides the resizer's
+repair on the global route's estimate. The rounds route on 14 threads, as
+the detailed route does.
+
+Two trials were stopped:
+
+=======================================  =====================================================
+Trial                                    Result
+=======================================  =====================================================
+repeaters beside buffers at their        each round split the same nets again; the mend's
+strongest too, and split again in each   reading went from -0.207 ns to -0.473 ns after one
+round                                    round and to -1.261 ns after four; stopped in the
+                                         route
+diodes after the route from the          the route of the edits ended with 0 violations and
+resizer's repair alone                   two nets over the ratio, which two repairs of the
+                                         global route's estimate left (met3 side area 2,651
+                                         and 560 times the gate's, against 400, no diode on
+                                         either); stopped
+=======================================  =====================================================
+
+The round as built (``13_eco``, 101 minutes):
+
+=========================================  ==========================================
+Step                                       Figures
+=========================================  ==========================================
+slew and capacitance misses                14 nets: 7 drivers raised, 7 nets split
+path mend, 3 rounds                        54 endpoints under 0.15 ns, then 3, then 2;
+                                           67 cells raised, 2 ``o2111ai_4`` given a
+                                           ``buf_8``
+diodes before the route                    81 at the listed pins, 128 from the
+                                           resizer's repair
+legalization                               74 resized cells and the new cells among
+                                           locked neighbours
+route of 266 nets                          4,579 violations after the first pass, 0
+                                           after the 15th, 44 min 50 s
+antenna repairs after it                   5 nets (7 diodes), then 2 (2), then 2 (2);
+                                           each route about 20 minutes, since it routes
+                                           the six trunk and band nets again
+left                                       1 net over the antenna ratio
+=========================================  ==========================================
+
+The log's line ``74 added or resized cells legalized`` counts the resized
+cells only; the new cells were free as well. The record's ``cells_added``
+(80,494) counts the fill cells too.
+
+The flow's extraction of ``13_eco`` read setup +0.138 ns at ss and hold
++0.048 ns at ff, 2 nets over 90% of the slew or capacitance limits and 1
+net over the antenna ratio: lane 4's SRAM ``csb1``, met3 side area 14,937
+times the gate's against the 5,565 that its diodes allow. The round had put
+each of its diodes at the origin of the pin's cell, which for an SRAM pin
+is the macro's corner: 10 of its 92 diodes stood 22 to 566 um from the
+nearest gate pin of their nets, 9 of them on SRAM pin nets, 3 of those on
+``csb1``'s net.
+
+Second ECO round
+----------------
+
+The second round (``14_eco``) runs the first round's script with the
+procedures of ``flow/eco_late_util.tcl`` over those of
+``flow/eco_util.tcl`` (``flow/eco_late.tcl``), so that the first round's
+scripts stay as they made its layout. It moves every diode of the ECO
+rounds that stands over 20 um from the nearest gate pin of its net to that
+pin, new ones included, before the legalization, and its nets are routed
+again.
+
+Its path mend raised 11 cells and gave one ``nor2_8`` driving 16 loads a
+``buf_8`` (two endpoints under 0.15 ns, the worst at +0.138 ns; one stayed
+under it with no cell on its path that the mend changes), and the slew and
+capacitance mend raised the drivers of the two nets. It moved 11 diodes and
+put one at the listed pin.
+
+Four runs of this round:
+
+=====================================  =============================================
+Run                                    Result
+=====================================  =============================================
+first                                  stopped at once: a locked diode cannot be
+                                       moved (``ODB-0359``)
+second: repairs route the trunk and    own route 11 min 13 s, 0 violations; antenna
+band nets again and move the same      check: ``_19189_`` (met2 side area 538 times
+diodes again                           the gate's, against 400), a net that the
+                                       round had not changed; its repair's route
+                                       (10 min 23 s) left ``net6696`` (495 against
+                                       400); stopped
+third: repairs route only the nets     the same own route and the same two nets; the
+whose pins changed                     repairs' routes took 9 min 50 s and 1 min
+                                       28 s, and no net over the ratio was left
+fourth                                 see below
+=====================================  =============================================
+
+Sign-off's whole run on the third run's layout (``signoff run
+signoff/alnilam_cf.toml -j 8 --record``) passed 29 checks and failed one,
+electrical: lane 0's SRAM ``dout1[27]`` drove 52 to 55 fF against its pin's
+limit of 27.56 fF at every mode and corner.
+Its net runs from the pin to its buffer 16 um above, but the detailed route
+had taken it on a loop of about 340 um along the SRAM's north edge (the
+flow's extraction read 52.4 fF on ``12_fill`` already). The rounds read an
+SRAM pin's own limits for slew only. The fourth run also routes again any
+net at an SRAM output pin over its capacitance limit (``FLW-0151``): 40
+nets, 495 violations after the router's first pass, 0 after the eighth,
+10 min 41 s, and no net over the antenna ratio after it, so no repair ran.
+The round took 979 s. The router's first passes rip up widely in every
+call, so a repair's route costs minutes however few nets it routes.
+
+=====================================  ==========================
+Figure                                 ``14_eco``, fourth run
+=====================================  ==========================
+Cells raised, nets split               13, 1
+Diodes moved, added                    11, 1
+Nets routed again                      40
+Nets over the antenna ratio after it   0
+=====================================  ==========================
+
+The final stage took 8 s and the GDS 11 s.
+
+Sign-off and own checks
+-----------------------
+
+``make views`` built the views from the final layout (9 minutes) and
+copied them into ``views/``, with the port tables in
+``doc/integration_tables.rst``. Their comparison with release 1.1's tables
+is left out, since this layout's pin map differs (below). ``make picture``
+drew ``runs/layout_floorplan.png`` and ``runs/layout_routed.png`` from the
+final DEF.
+
+The whole sign-off run on the fourth run's layout (``signoff run
+signoff/alnilam_cf.toml -j 8 --record``, 21 minutes, figures in
+``runs/signoff.csv``) ended ``SIGNOFF FAIL alnilam_cf (not signed off): 29
+passed; failed: electrical; not applicable: frozen, levels, faults,
+record``:
+
+==========================================  ==========================================
+Figure                                      Value
+==========================================  ==========================================
+Setup (worst of all modes and corners)      +0.134 ns, high mode at ss (goal +0.1 ns)
+Hold                                        +0.041 ns, ff
+Electrical                                  19 of 28 items; lane 0's SRAM ``dout1[27]``
+                                            55.93 fF at ss, 53.70 at tt, 48.79 at ff,
+                                            against 27.56 fF, in each mode
+Antenna, DRC, LVS, routing, equivalence     pass
+Power, IR drop                              114.49 mW; pass
+Bench, coverage                             17 of 17; 100% of lines and branches
+Mutants                                     93.3% overall (28 of 30), 90.0% in control
+                                            (18 of 20); survivors 12, 26, 94 and 100
+Cells synthesized, cell area, wire length   43,885; 444,070 um2; 2,462,500 um
+==========================================  ==========================================
+
+The electrical item is listed in ``tb/pending``, narrowed from the locked
+list's open row, with the own LEF check below.
+
+The own checks (``make own-checks``, 11 minutes) on the final database and
+netlist:
+
+==========================================  ==========================================
+Check                                       Result
+==========================================  ==========================================
+insertion and skew, ss                      2.916 / 3.141 / 3.339 ns (limit 3.50), skew
+                                            0.423 ns (limit 0.60), each mode; pass
+insertion and skew, ff                      1.104 / 1.165 / 1.241 ns, skew 0.137 ns; pass
+utilization                                 48.2% of 921,850 um2 placeable, 49.9% with
+                                            taps
+switch, no delays                           no phase under 6.000 ns, 7 switches each
+                                            way; pass
+switch at the minimum gap                   ``clk_sel_ack`` at c+2103, start at c+2104,
+                                            both ways and at power-up; pass
+switch, extracted clock path                steady and around the switch 5.986 / 6.014 ns
+                                            (clk_core), 6.021 / 5.979 ns (leaf) at ss
+scan shift                                  16 chains, 6,092 flops, 445 shift cycles;
+                                            pass
+four-state reset, from the release          3 scenarios; pass
+``clk_rst_n`` in a group's output cycle     100 ns, 1 us, 100 ns with clk_pll still;
+                                            pass
+LEF against release 1.x's abstract          fail: 395 of 519 pin shapes differ; outline,
+                                            pin names, directions, uses, layers and
+                                            order equal
+spare cells                                 44 groups, 880 cells, farthest cell 125.6 um
+                                            from a spare flop; pass
+==========================================  ==========================================
+
+The south SRAM row moved in runs/r27, and the lowest pin of each west and
+east port group stands 4.76 to 5.44 um higher than in release 1.1 with it,
+so this layout is no drop-in for release 1.x.
+
+
+Open
+----
+
+Nothing of the layout is left unrun. Open: the SRAM pin over its
+capacitance limit, the pin map, the size, the global route's 13 gcell edges
+over after repair, and the ECO rounds' time (101 and 16 minutes against 30
+each). The first round's script still places a diode at its cell's origin,
+which the second round mends; a build that changes the first round's
+scripts would route that round again.

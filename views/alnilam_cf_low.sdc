@@ -77,28 +77,28 @@ set_load 0.015 [all_outputs]
 # by corner, as the source sets them
 switch -- $corner {
     ss_100C_1v60 {
-        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_lane.u_window.history[102]$_DFFE_PP_/CLK}] -max 11.25 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_lane.u_window.history[102]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_lane.u_window.history[102]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_lane.u_window.history[102]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -max 11.25 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
     }
     tt_025C_1v80 {
-        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[5].u_lane.u_window.aged[291]$_DFFE_PP_/CLK}] -max 11.25 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[5].u_lane.u_window.aged[291]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[5].u_lane.u_window.aged[291]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[5].u_lane.u_window.aged[291]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[7].u_lane.u_window.history[35]$_DFFE_PP_/CLK}] -max 11.25 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[7].u_lane.u_window.history[35]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[7].u_lane.u_window.history[35]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[7].u_lane.u_window.history[35]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
     }
     ff_n40C_1v95 {
-        set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stage.g_lane[3].slot_group_q[5][17]$_DFF_P_/CLK}] -max 11.25 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stage.g_lane[3].slot_group_q[5][17]$_DFF_P_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stage.g_lane[3].slot_group_q[5][17]$_DFF_P_/CLK}] -max 10.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stage.g_lane[3].slot_group_q[5][17]$_DFF_P_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stage.g_lane[1].out_group_q[9]$_SDFF_PN0_/CLK}] -max 11.25 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stage.g_lane[1].out_group_q[9]$_SDFF_PN0_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stage.g_lane[1].out_group_q[9]$_SDFF_PN0_/CLK}] -max 10.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stage.g_lane[1].out_group_q[9]$_SDFF_PN0_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
     }
     all {
-        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.history_valid[0]$_SDFFE_PP0P_/CLK}] -max 11.25 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.history_valid[0]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.history_valid[0]$_SDFFE_PP0P_/CLK}] -max 10.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.history_valid[0]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -max 11.25 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
     }
 }
 

@@ -13,17 +13,22 @@ ports and pins, spare cells for metal-only changes, and a closure with
 headroom. Release 2.0 is in work; releases 1.1 and 1.0 are signed off and
 are built from their own commits.
 
-![Floorplan of release 1.1: SRAM rows north and south, the eight lanes beside them, the input stage at the west edge, the threshold unit in the central band and the output stage at each lane's east end](runs/layout_floorplan.png)
+![Floorplan of main's layout: SRAM rows north and south, the eight lanes beside them, the input stage at the west edge, the threshold unit in the central band and the output stage at each lane's east end](runs/layout_floorplan.png)
 
-The picture shades the placed cells by unit and leaves the routing out. It
-was drawn by `make picture` from release 1.1's final DEF (runs/r26); the
-routed block of release 1.0 is `runs/layout_routed.png`.
+The picture shades the placed cells by unit and marks the spare cell
+groups, and leaves the routing out. It was drawn by `make picture` from
+main's final DEF (runs/r28), and so was the routed block,
+`runs/layout_routed.png`. Release 1.x's pictures are at their commits.
 
 ## Status
 
-Main is **not signed off**: no layout of its RTL is complete. It holds
-release 1.1's function with two faults of releases 1.0 and 1.1 mended, and
-main's flow for a new implementation of the block.
+Main is **not signed off**. Its layout of the mended RTL is complete, and
+sign-off's whole run on it passes every check but one, electrical: one
+SRAM output pin drives about twice its capacitance limit (runs/r28, `SIGNOFF
+FAIL alnilam_cf (not signed off): 29 passed; failed: electrical`). That
+item now stands in the pending list, with two own checks. Main holds release 1.1's function with two
+faults of releases 1.0 and 1.1 mended, and main's flow for a new
+implementation of the block. Its layout is no drop-in for release 1.x.
 
 - A change of `clk_sel` seen before the frame gap now holds `tdc_ready` at 0
   from the first gap cycle until the switch has completed, so a TDC that
@@ -35,32 +40,42 @@ main's flow for a new implementation of the block.
 - Function checks on the mended RTL (runs/r28): the locked bench 17 of 17,
   coverage 100% of lines and branches, mutants 90.0% overall and 90.0% in
   control. The own simulations of both faults fail on the RTL before the
-  mend and pass on main: the four-state check from the release, the switch
-  with frame starts at the minimum gap, and `clk_rst_n` in a group's output
-  cycle.
+  mend and pass on main, and on main's final netlist too.
 - The flow adds spare cells for metal-only changes with their own check,
   the LEF check against release 1.x's abstract, the closure changes of
-  runs/r27, and a relay at a gap for each far-edge read data net (runs/r28).
+  runs/r27, a relay at a gap for each far-edge read data net, and ECO rounds
+  that mend setup on the extracted timing, legalize among locked neighbours
+  and put diodes at the listed pins (runs/r28).
 
 | Target | Limit | Main | Run |
 |---|---|---|---|
-| Bench, coverage, mutants | 17 of 17; 90%; 85% and 70% | 17 of 17; 100% and 100%; 90.0% and 90.0% | r28 (33bd82c) |
-| Four-state reset (own script, RTL) | no unknown control output after reset | pass from the release, 3 scenarios | r28 |
-| Source switch at the minimum gap (own script, RTL) | switch in the gap | pass, both ways and at power-up | r28 |
+| Bench, coverage, mutants | 17 of 17; 90%; 85% and 70% | 17 of 17; 100% and 100%; 90.0% and 90.0% | r28 |
+| Setup, high mode at ss | the goal of +0.1 ns | +0.134 ns (worst of all modes and corners) | r28 sign-off |
+| Hold | 0 | +0.041 ns (ff) | r28 sign-off |
+| Electrical (slew, capacitance, fanout) | no pin over | miss: lane 0's SRAM `dout1[27]` 48.8 to 55.9 fF against 27.56 fF, in every mode and corner; pending | r28 sign-off |
+| Antenna, DRC, LVS, routing | clean | pass | r28 sign-off |
+| Insertion and skew (own) | 3.50 ns, 0.60 ns | 2.916 / 3.141 / 3.339 ns, skew 0.423 ns at ss; 0.137 ns at ff | r28 own checks |
+| Utilization (own) | | 48.2% of 921,850 um2 placeable, 49.9% with taps | r28 own checks |
+| Scan shift (own) | every chain shifts | 16 chains, 6,092 flops | r28 own checks |
+| Four-state reset, `clk_rst_n` in traffic (own) | no unknown control output; no group kept | pass, final netlist | r28 own checks |
+| Source switch (own) | no phase under 6.0 ns; switch in the gap | pass, final netlist: no phase under 6.000 ns; at the minimum gap both ways and at power-up | r28 own checks |
+| Drop-in pins (own LEF check) | release 1.x's pins | miss: 395 of 519 pin shapes elsewhere, by up to 5.44 um; pending | r28 own checks |
 | Size as placed | about 37,000 cells | miss: 43,885 synthesized; 59,833 at placement with 12,964 taps, 880 spares and 832 SRAM pin buffers and relays | r28 |
 | Global route overflow | 0 | first route 0; whole route after repair 13 | r28 |
-| Router violations | 0 | 0 (22 passes, 92 minutes) | r28 |
+| Router violations | 0 | 0 | r28 |
 
 The size misses the requirements' figure from synthesis on: the delay
 mapping that the 12 ns period at ss needs, then the taps, spares, buffers,
 diodes and repeaters of the layout. Only the specification's locked limit
 (`cells = 74000`) is met, and the miss stands in the pending list.
 
-Open: the layout of main is routed (first global route without overflow,
-13 gcell edges over after the repair passes; detailed route 0 violations in
-92 minutes; extracted by the flow, setup -0.207 ns at ss and hold +0.045 ns
-at ff before the first ECO round, runs/r28), but the ECO rounds, the views,
-the sign-off run and the own checks on it are not complete. The release 2.0 work of runs/r27 stands as it was.
+Open, each in `tb/pending`: the SRAM pin's capacitance (the detailed route
+takes the 16 um net from the pin to its buffer on a loop of about 340 um
+along the SRAM's north edge, and the second ECO round's route of it took the
+same loop); the pin map, since the south SRAM row moved in runs/r27; and
+the size. The ECO rounds took 101 and 16 minutes against budgets of 30.
+The global route's 13 gcell edges over after repair do not meet the closure
+plan's rule either.
 
 ## Releases 1.1 and 1.0
 
@@ -338,7 +353,7 @@ CI runs coverage (`signoff --only coverage`) with the bench on every change.
     make signoff       # the layout and its views, the recorded sign-off run beside the own checks, then the release run
     make own-checks    # only the own checks: insertion and skew, utilization, switch (with frame starts at the minimum gap), scan shift, four-state reset and clk_rst_n in traffic, LEF, spare cells
     make picture       # the floorplan picture and the routed picture from the final DEF
-    make views         # the hand-off views into views/, and the port tables compared with release 1.1's
+    make views         # the hand-off views into views/, and the port tables
 
 Every result is rebuilt from committed files under `build/`. A stage is redone
 when the content of its inputs changes, and each stage appends its wall time
