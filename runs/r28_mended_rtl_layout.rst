@@ -317,7 +317,10 @@ Cells synthesized, cell area, wire length   43,885; 444,070 um2; 2,462,500 um
 ==========================================  ==========================================
 
 The electrical item is listed in ``tb/pending``, narrowed from the locked
-list's open row, with the own LEF check below.
+list's open row, with the own LEF check below. A second whole run on the
+same layout with that list (``--out build/signoff_pending``, not recorded)
+ended ``SIGNOFF OPEN alnilam_cf (not signed off): 30 passed; open:
+electrical``.
 
 The own checks (``make own-checks``, 11 minutes) on the final database and
 netlist:

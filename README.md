@@ -26,7 +26,9 @@ Main is **not signed off**. Its layout of the mended RTL is complete, and
 sign-off's whole run on it passes every check but one, electrical: one
 SRAM output pin drives about twice its capacitance limit (runs/r28, `SIGNOFF
 FAIL alnilam_cf (not signed off): 29 passed; failed: electrical`). That
-item now stands in the pending list, with two own checks. Main holds release 1.1's function with two
+item now stands in the pending list, with two own checks, and a second
+whole run on the same layout gives `SIGNOFF OPEN alnilam_cf (not signed
+off): 30 passed; open: electrical`. Main holds release 1.1's function with two
 faults of releases 1.0 and 1.1 mended, and main's flow for a new
 implementation of the block. Its layout is no drop-in for release 1.x.
 
