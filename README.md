@@ -60,7 +60,7 @@ implementation of the block. Its layout is no drop-in for release 1.x.
 | Utilization (own) | | 48.2% of 921,850 um2 placeable, 49.9% with taps | r28 own checks |
 | Scan shift (own) | every chain shifts | 16 chains, 6,092 flops | r28 own checks |
 | Four-state reset, `clk_rst_n` in traffic (own) | no unknown control output; no group kept | pass, final netlist | r28 own checks |
-| Source switch (own) | no phase under 6.0 ns; switch in the gap | pass, final netlist: no phase under 6.000 ns; at the minimum gap both ways and at power-up | r28 own checks |
+| Source switch (own) | no clk_core phase under 6.0 ns; switch in the gap | miss: zero-delay on the final netlist no phase under 6.000 ns, and the switch in the gap at the minimum gap both ways and at power-up; with the extracted clock path at ss, high / low 5.986 / 6.014 ns at clk_core and 6.021 / 5.979 ns at a leaf, the same in steady running and around the switch | r28 own checks |
 | Drop-in pins (own LEF check) | release 1.x's pins | miss: 395 of 519 pin shapes elsewhere, by up to 5.44 um; pending | r28 own checks |
 | Size as placed | about 37,000 cells | miss: 43,885 synthesized; 59,833 at placement with 12,964 taps, 880 spares and 832 SRAM pin buffers and relays | r28 |
 | Global route overflow | 0 | first route 0; whole route after repair 13 | r28 |
@@ -70,6 +70,13 @@ The size misses the requirements' figure from synthesis on: the delay
 mapping that the 12 ns period at ss needs, then the taps, spares, buffers,
 diodes and repeaters of the layout. Only the specification's locked limit
 (`cells = 74000`) is met, and the miss stands in the pending list.
+
+The source switch misses its 6.0 ns phase target in the delay-annotated
+run: the clock path's duty-cycle distortion from an ideal 50% source takes
+the high phase at clk_core to 5.986 ns at ss (5.979 ns at a leaf's low
+phase), in steady running as much as around the switch. The own check gates
+only that the phases around the switch equal steady running's, and the
+zero-delay run, so it passes while the target is missed.
 
 Open, each in `tb/pending`: the SRAM pin's capacitance (the detailed route
 takes the 16 um net from the pin to its buffer on a loop of about 340 um
