@@ -117,10 +117,19 @@ $(BUILD)/$(2).odb: $(STAMPS)/$(2)
 		$(RUN) $(4) 2>&1 | tee $(LOGS)/$(2).log)
 endef
 
-$(BUILD)/spef/%_ss.spef: $(BUILD)/%.odb flow/extract.tcl
+# An extraction is redone when its layout or scripts change in content.
+$(STAMPS)/extract_%.ss: $(BUILD)/%.odb FORCE
+	@$(STAMP) $@ $(BUILD)/$*.odb flow/extract.tcl $(FLOW_TCL) --value=CORNER=ss
+
+$(STAMPS)/extract_%.ff: $(BUILD)/%.odb FORCE
+	@$(STAMP) $@ $(BUILD)/$*.odb flow/extract.tcl $(FLOW_TCL) --value=CORNER=ff
+
+.PRECIOUS: $(STAMPS)/extract_%.ss $(STAMPS)/extract_%.ff
+
+$(BUILD)/spef/%_ss.spef: $(STAMPS)/extract_%.ss
 	$(call timed,extract_$*_ss,FLOW_STAGE=$* FLOW_CORNER=ss $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*_ss.log)
 
-$(BUILD)/spef/%_ff.spef: $(BUILD)/%.odb flow/extract.tcl
+$(BUILD)/spef/%_ff.spef: $(STAMPS)/extract_%.ff
 	$(call timed,extract_$*_ff,FLOW_STAGE=$* FLOW_CORNER=ff $(RUN) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*_ff.log)
 
 # An ECO round routes as the detailed route does, on all cores but one.

@@ -380,4 +380,5 @@ and resized cells move in its legalization. Diodes go in before its route at
 the pins that the antenna check of the routed wires lists. The second round
 also moves the first round's diodes that stand over 20 um from their pins,
 and routes again any net at an SRAM output pin over the pin's capacitance
-limit (runs/r28).
+limit, inside the gcells of its pins and one gcell round them where the
+incremental global route takes it further (runs/r28).

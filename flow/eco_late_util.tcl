@@ -87,6 +87,7 @@ proc eco_strip_changed {before} {
                 odb::dbWire_destroy $wire
             }
             lappend changed $name
+            lappend ::eco_direct_nets $name
             utl::info FLW 151 "$name: over the capacitance limit of its SRAM pin, routed again"
         }
         return $changed
@@ -104,6 +105,93 @@ proc eco_strip_changed {before} {
     return $changed
 }
 set eco_trunks_routed 0
+set eco_direct_nets {}
+
+# GUIDES OF THE SRAM PIN NETS ROUTED AGAIN
+# The incremental global route gives the net from lane 0's dout1[27] the
+# same loop each time: east on met1 along the SRAM's north edge to the
+# channel at x = 497 um and back on the rows above, about 340 um for a pin
+# 16 um below its buffer. In trials on the first round's layout, each a
+# fresh session that removed only this net's wires, it took the straight
+# column (met4 from the pin, met2 down to the buffer) once the buffer stood
+# a row lower or was mirrored in place, which moves its input pin 0.34 um;
+# what in the global router makes the loop was not found. After each
+# incremental global route, a net of eco_direct_nets without wires whose
+# guides leave the gcells of its pins, with one gcell round them, gets those
+# gcells as its guides on li1 to met4, and the detailed route takes it there.
+proc eco_direct_guides {} {
+    global eco_direct_nets
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set die [$block getDieArea]
+    foreach name $eco_direct_nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} continue
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            lappend boxes [$iterm getBBox]
+        }
+        lassign [eco_boxes_bbox $boxes] x0 y0 x1 y1
+        lassign [eco_gcell_span [$grid getGridX] $x0 $x1 [$die xMax]] gx0 gx1
+        lassign [eco_gcell_span [$grid getGridY] $y0 $y1 [$die yMax]] gy0 gy1
+        set boxes {}
+        foreach guide [$net getGuides] {
+            lappend boxes [$guide getBox]
+        }
+        lassign [eco_boxes_bbox $boxes] bx0 by0 bx1 by1
+        if {$bx0 eq ""} {
+            utl::error FLW 154 "$name has no guides after the global route"
+        }
+        set inside [expr {$bx0 >= $gx0 && $by0 >= $gy0 && $bx1 <= $gx1 && $by1 <= $gy1}]
+        if {$inside} continue
+        $net clearGuides
+        foreach layer_name {li1 met1 met2 met3 met4} {
+            set layer [$tech findLayer $layer_name]
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        utl::info FLW 153 [format "%s: the global route's guides span %.1f x %.1f um; guided in %.1f x %.1f um round its pins" \
+            $name [expr {double($bx1 - $bx0) / $dbu}] [expr {double($by1 - $by0) / $dbu}] [expr {double($gx1 - $gx0) / $dbu}] [expr {double($gy1 - $gy0) / $dbu}]]
+    }
+}
+
+# The bounding box of odb rectangles, as x0 y0 x1 y1, or empty values.
+proc eco_boxes_bbox {boxes} {
+    lassign {} x0 y0 x1 y1
+    foreach box $boxes {
+        if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
+        if {$y0 eq "" || [$box yMin] < $y0} { set y0 [$box yMin] }
+        if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
+        if {$y1 eq "" || [$box yMax] > $y1} { set y1 [$box yMax] }
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# The gcell lines round the span from low to high, one gcell wider on each
+# side, within 0 and the die's edge.
+proc eco_gcell_span {lines low high edge} {
+    set lines [lsort -integer $lines]
+    set first 0
+    set last [llength $lines]
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        if {[lindex $lines $i] <= $low} { set first $i }
+        if {[lindex $lines $i] >= $high && $last == [llength $lines]} { set last $i }
+    }
+    set first [expr {max(0, $first - 1)}]
+    set last [expr {$last + 1}]
+    set from [lindex $lines $first]
+    set to [expr {$last < [llength $lines] ? [lindex $lines $last] : $edge}]
+    return [list $from $to]
+}
+
+rename global_route eco_global_route_stock
+proc global_route {args} {
+    eco_global_route_stock {*}$args
+    if {"-end_incremental" in $args} {
+        eco_direct_guides
+    }
+}
 
 # Nets at SRAM output pins over the pins' capacitance limits, from the
 # check's own report.

@@ -23,6 +23,12 @@ def main():
             sys.exit(f"stamp: {name} does not exist")
         digest.update(name.encode() + b"\0")
         with path.open("rb") as handle:
+            if path.suffix == ".spef":
+                # An extraction of the same layout differs only in its date.
+                for line in handle:
+                    if not line.startswith(b"*DATE "):
+                        digest.update(line)
+                continue
             for block in iter(lambda: handle.read(1 << 20), b""):
                 digest.update(block)
     text = digest.hexdigest() + "\n"
