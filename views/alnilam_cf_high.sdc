@@ -77,10 +77,10 @@ set_load 0.015 [all_outputs]
 # by corner, as the source sets them
 switch -- $corner {
     ss_100C_1v60 {
-        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_lane.u_state.written_state[17]$_DFF_P_/CLK}] -max 5.4 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_lane.u_state.written_state[17]$_DFF_P_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_lane.u_state.written_state[17]$_DFF_P_/CLK}] -max 4.8 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
-        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_lane.u_state.written_state[17]$_DFF_P_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -max 5.4 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -max 4.8 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
+        set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.u_window.aged[246]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {tdc_ready hist_valid[*] hist_cluster[*] hist_time[*] hist_count[*] stat_error[*] clk_sel_ack scan_out[*]}]
     }
     tt_025C_1v80 {
         set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[7].u_lane.u_window.history[35]$_DFFE_PP_/CLK}] -max 5.4 [get_ports {tdc_valid[*] tdc_cluster[*] tdc_spad[*] tdc_time[*] tdc_cfg scan_en scan_in[*]}]
