@@ -282,8 +282,8 @@ the first synthesis.
      - 31 (trials 1, 2, first route), 0 (trial 3, first route), 47 (trial 3, whole route after repair)
      - see the record
      - 448,287 (trial 3, global route)
-   * - `r28 <r28_mended_rtl_layout.rst>`_ mended RTL: function checks, read data relayed at the gaps, ECO rounds on the extracted timing
-     - sign-off run (FAIL: electrical, one SRAM pin) and own checks
+   * - `r28 <r28_mended_rtl_layout.rst>`_ mended RTL: function checks, read data relayed at the gaps, ECO rounds on the extracted timing, a guided route for an SRAM pin net
+     - sign-off run (FAIL: electrical, one SRAM pin; PASS after the second round's fifth run) and own checks
      - +0.84 (place, with the relays), -0.207 (extracted, before the first round), +0.138 (after it), +0.134 (sign-off, high mode at ss)
      - 0 at placement
      - +0.041 (ff, sign-off)

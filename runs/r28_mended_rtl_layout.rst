@@ -256,7 +256,10 @@ diodes again                           the gate's, against 400), a net that the
 third: repairs route only the nets     the same own route and the same two nets; the
 whose pins changed                     repairs' routes took 9 min 50 s and 1 min
                                        28 s, and no net over the ratio was left
-fourth                                 see below
+fourth: also routes again the SRAM      see below; the SRAM pin's net took the same
+pin nets over their capacitance limit   loop
+fifth: guides those nets round their   see below
+pins
 =====================================  =============================================
 
 Sign-off's whole run on the third run's layout (``signoff run
@@ -273,16 +276,68 @@ nets, 495 violations after the router's first pass, 0 after the eighth,
 The round took 979 s. The router's first passes rip up widely in every
 call, so a repair's route costs minutes however few nets it routes.
 
-=====================================  ==========================
-Figure                                 ``14_eco``, fourth run
-=====================================  ==========================
-Cells raised, nets split               13, 1
-Diodes moved, added                    11, 1
-Nets routed again                      40
-Nets over the antenna ratio after it   0
-=====================================  ==========================
+Sign-off's whole run on the fourth run's layout (below) failed the same
+item, lane 0's ``dout1[27]`` at 48.8 to 55.9 fF: the net had been routed
+again on the same loop.
+
+The incremental global route gave the net the loop itself: its guides ran
+east on met1 in the gcell row along the SRAM's north edge to the channel
+at x = 497 um, up on met2, and back west on met1 in the row of the buffer
+(179.4 x 33.3 um). Five trials on ``13_eco``, each a fresh session
+(``global_route -start_incremental``, the net's wires removed,
+``-end_incremental``; about 2 minutes each):
+
+=========================================  ==================================
+Trial                                      Guides of the net
+=========================================  ==================================
+as the round routes it                     the same loop
+the buffer's output net unrouted too       the same loop
+the buffer set again at its own place      the same loop
+the buffer mirrored in place (input pin    straight: met4 up the pin's
+0.34 um higher)                            column, met2 down to the buffer
+the buffer a row lower, over its           straight
+neighbour
+=========================================  ==================================
+
+What in the global router makes the loop was not found; the channel's
+capacity is not it, since a move of 0.34 um clears it. The fifth run keeps
+the global route and gives such a net, where its guides leave its pins'
+gcells with one gcell round them, those gcells as its guides on li1 to met4
+(``FLW-0153``: 20.7 x 40.2 um round the pins). The detailed route took it
+straight, met4 from the pin, met2 up to the buffer's row and met1 to its
+input, about 17 um; 549 violations after the first pass and 0 after the
+eighth (10 min 13 s), and no net over the antenna ratio after it, so no
+repair ran. The round took 1,059 s. A second run of it from the same
+inputs (1,010 s) wrote the same database, byte for byte.
+
+=====================================  ==========================  ==========================
+Figure                                 ``14_eco``, fourth run      ``14_eco``, fifth run
+=====================================  ==========================  ==========================
+Cells raised, nets split               13, 1                       13, 1
+Diodes moved, added                    11, 1                       11, 1
+Nets routed again                      40                          40
+Nets whose wires changed               188                         192
+Nets over the antenna ratio after it   0                           0
+Wire length (router)                   2,462,501 um                2,462,161 um
+=====================================  ==========================  ==========================
 
 The final stage took 8 s and the GDS 11 s.
+
+Extraction stamps
+-----------------
+
+In a new checkout ``flow/extract.tcl`` was newer than the build folder's
+SPEF files, so ``make`` extracted ``12_fill`` again; the new SPEF differed
+from the old in its date line alone, and that changed the first round's
+stamp, so the round started again. It was stopped after six minutes (its
+log, ``13_eco_aborted_rerun.log``, replaced the round's own). Extractions
+now have stamps by content like the stages, and a stamp reads a SPEF
+without its date line. An extraction of ``12_fill`` run twice gave the same
+SPEF but for that line. The first round's stamp was then written under the
+new rule by ``make build/flow/stamps/13_eco``, and its database's date set
+after it, so that the round was not run again; its inputs were otherwise
+those of its run, as the second round's stamp, which names the same
+scripts, matched them.
 
 Sign-off and own checks
 -----------------------
@@ -295,35 +350,44 @@ drew ``runs/layout_floorplan.png`` and ``runs/layout_routed.png`` from the
 final DEF.
 
 The whole sign-off run on the fourth run's layout (``signoff run
-signoff/alnilam_cf.toml -j 8 --record``, 21 minutes, figures in
-``runs/signoff.csv``) ended ``SIGNOFF FAIL alnilam_cf (not signed off): 29
-passed; failed: electrical; not applicable: frozen, levels, faults,
-record``:
+signoff/alnilam_cf.toml -j 8 --record``, 21 minutes) ended ``SIGNOFF FAIL
+alnilam_cf (not signed off): 29 passed; failed: electrical``: lane 0's SRAM
+``dout1[27]`` drove 55.93 fF at ss, 53.70 at tt and 48.79 at ff against
+27.56 fF, in each mode. A second run with that item in ``tb/pending`` ended
+``SIGNOFF OPEN``.
+
+On the fifth run's layout, ``make signoff`` ran in the same build folder:
+the stages up to the GDS were current, and it built the views again. Its
+recorded run failed ``rebuilt`` alone, since the committed views were the
+fourth run's; it was stopped in the release run, ``make views`` copied the
+new views, and ``make signoff`` ran again. Its recorded run (``signoff run
+signoff/alnilam_cf.toml -j 8 --record``, 22 minutes, figures in
+``runs/signoff.csv``) ended ``SIGNOFF PASS alnilam_cf: 30 passed; not
+applicable: frozen, levels, faults, record``, and its release run
+(``--release --out build/signoff_release``, 22 minutes) ``SIGNOFF PASS
+alnilam_cf: 31 passed; not applicable: frozen, levels, faults``:
 
 ==========================================  ==========================================
 Figure                                      Value
 ==========================================  ==========================================
 Setup (worst of all modes and corners)      +0.134 ns, high mode at ss (goal +0.1 ns)
 Hold                                        +0.041 ns, ff
-Electrical                                  19 of 28 items; lane 0's SRAM ``dout1[27]``
-                                            55.93 fF at ss, 53.70 at tt, 48.79 at ff,
-                                            against 27.56 fF, in each mode
+Electrical                                  28 of 28 items; worst capacitance 4.462 fF
+                                            of 10.08 (``_61270_/Y``, ss)
 Antenna, DRC, LVS, routing, equivalence     pass
-Power, IR drop                              114.49 mW; pass
+Power, IR drop                              114.47 mW; pass
 Bench, coverage                             17 of 17; 100% of lines and branches
 Mutants                                     93.3% overall (28 of 30), 90.0% in control
                                             (18 of 20); survivors 12, 26, 94 and 100
-Cells synthesized, cell area, wire length   43,885; 444,070 um2; 2,462,500 um
+Cells synthesized, cell area, wire length   43,885; 444,070 um2; 2,462,160 um
 ==========================================  ==========================================
 
-The electrical item is listed in ``tb/pending``, narrowed from the locked
-list's open row, with the own LEF check below. A second whole run on the
-same layout with that list (``--out build/signoff_pending``, not recorded)
-ended ``SIGNOFF OPEN alnilam_cf (not signed off): 30 passed; open:
-electrical``.
+The SRAM pin's row left ``tb/pending``; the own LEF check and the size
+stay there.
 
-The own checks (``make own-checks``, 11 minutes) on the final database and
-netlist:
+The own checks (``make own-checks``, 8 minutes, beside the recorded run) on
+the fifth run's final database and netlist, with the same results as on
+the fourth run's:
 
 ==========================================  ==========================================
 Check                                       Result
@@ -359,9 +423,10 @@ so this layout is no drop-in for release 1.x.
 Open
 ----
 
-Nothing of the layout is left unrun. Open: the SRAM pin over its
-capacitance limit, the pin map, the size, the global route's 13 gcell edges
-over after repair, and the ECO rounds' time (101 and 16 minutes against 30
-each). The first round's script still places a diode at its cell's origin,
-which the second round mends; a build that changes the first round's
-scripts would route that round again.
+Nothing of the layout is left unrun. Open: the pin map, the size, the
+global route's 13 gcell edges over after repair, and the first ECO round's
+time (101 minutes against 30; the second took 18). The first round's
+script still places a diode at its cell's origin, which the second round
+mends; a build that changes the first round's scripts would route that
+round again. ``make signoff`` has not run from an empty folder on this
+flow.

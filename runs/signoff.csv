@@ -13,11 +13,11 @@ alnilam_cf,exceptions,9
 alnilam_cf,hold_slack_ns,0.04141
 alnilam_cf,max_delays_ns,6
 alnilam_cf,period_ns,12
-alnilam_cf,power_mw,114.485
-alnilam_cf,setup_slack_ns,0.134057
+alnilam_cf,power_mw,114.472
+alnilam_cf,setup_slack_ns,0.134097
 alnilam_cf,synth_cells,43885
 alnilam_cf,timed_endpoints,45337
-alnilam_cf,wire_length_um,2.4625e+06
+alnilam_cf,wire_length_um,2.46216e+06
 alnilam_cf_eco1,bench_cycles,6695
 alnilam_cf_eco1,bench_events_per_cycle,8
 alnilam_cf_eco1,bench_latency_max_cycles,10

@@ -22,15 +22,18 @@ main's final DEF (runs/r28), and so was the routed block,
 
 ## Status
 
-Main is **not signed off**. Its layout of the mended RTL is complete, and
-sign-off's whole run on it passes every check but one, electrical: one
-SRAM output pin drives about twice its capacitance limit (runs/r28, `SIGNOFF
-FAIL alnilam_cf (not signed off): 29 passed; failed: electrical`). That
-item now stands in the pending list, with two own checks, and a second
-whole run on the same layout gives `SIGNOFF OPEN alnilam_cf (not signed
-off): 30 passed; open: electrical`. Main holds release 1.1's function with two
-faults of releases 1.0 and 1.1 mended, and main's flow for a new
-implementation of the block. Its layout is no drop-in for release 1.x.
+Main's layout of the mended RTL **passes sign-off**: the whole run on it,
+`signoff run signoff/alnilam_cf.toml -j 8 --record`, ended `SIGNOFF PASS
+alnilam_cf: 30 passed; not applicable: frozen, levels, faults, record`, and
+the release run on the same layout (`--release`) ended `SIGNOFF PASS
+alnilam_cf: 31 passed; not applicable: frozen, levels, faults` (runs/r28).
+The layout was built stage by stage in one build folder, not by one `make
+signoff` from an empty folder, and it is no release: it misses release
+2.0's goal of release 1.x's pins (the own LEF check fails) and the size,
+both in the pending list, so `make signoff` ends with an error at the own
+checks. Main holds release
+1.1's function with two faults of releases 1.0 and 1.1 mended, and main's
+flow for a new implementation of the block.
 
 - A change of `clk_sel` seen before the frame gap now holds `tdc_ready` at 0
   from the first gap cycle until the switch has completed, so a TDC that
@@ -39,22 +42,25 @@ implementation of the block. Its layout is no drop-in for release 1.x.
   `tdc_ready`, so no group or flag stays on the pins while `clk_rst_n` stops
   clk_core (interface note, sections "Clock source switch" and "Reset and
   initialization").
-- Function checks on the mended RTL (runs/r28): the locked bench 17 of 17,
+- Function checks on the mended RTL (runs/r28, the function groups on
+  commit 33bd82c): the locked bench 17 of 17,
   coverage 100% of lines and branches, mutants 90.0% overall and 90.0% in
   control. The own simulations of both faults fail on the RTL before the
   mend and pass on main, and on main's final netlist too.
 - The flow adds spare cells for metal-only changes with their own check,
   the LEF check against release 1.x's abstract, the closure changes of
   runs/r27, a relay at a gap for each far-edge read data net, and ECO rounds
-  that mend setup on the extracted timing, legalize among locked neighbours
-  and put diodes at the listed pins (runs/r28).
+  that mend setup on the extracted timing, legalize among locked neighbours,
+  put diodes at the listed pins, and route an SRAM pin net over its
+  capacitance limit again inside its pins' gcells (runs/r28).
 
 | Target | Limit | Main | Run |
 |---|---|---|---|
-| Bench, coverage, mutants | 17 of 17; 90%; 85% and 70% | 17 of 17; 100% and 100%; 90.0% and 90.0% | r28 |
+| Bench, coverage, mutants | 17 of 17; 90%; 85% and 70% | 17 of 17; 100% and 100%; 93.3% and 90.0% | r28 sign-off |
 | Setup, high mode at ss | the goal of +0.1 ns | +0.134 ns (worst of all modes and corners) | r28 sign-off |
 | Hold | 0 | +0.041 ns (ff) | r28 sign-off |
-| Electrical (slew, capacitance, fanout) | no pin over | miss: lane 0's SRAM `dout1[27]` 48.8 to 55.9 fF against 27.56 fF, in every mode and corner; pending | r28 sign-off |
+| Power, high mode (sign-off's estimate) | estimate | 114.47 mW | r28 sign-off |
+| Electrical (slew, capacitance, fanout) | no pin over | pass: 28 of 28 items | r28 sign-off |
 | Antenna, DRC, LVS, routing | clean | pass | r28 sign-off |
 | Insertion and skew (own) | 3.50 ns, 0.60 ns | 2.916 / 3.141 / 3.339 ns, skew 0.423 ns at ss; 0.137 ns at ff | r28 own checks |
 | Utilization (own) | | 48.2% of 921,850 um2 placeable, 49.9% with taps | r28 own checks |
@@ -78,13 +84,10 @@ phase), in steady running as much as around the switch. The own check gates
 only that the phases around the switch equal steady running's, and the
 zero-delay run, so it passes while the target is missed.
 
-Open, each in `tb/pending`: the SRAM pin's capacitance (the detailed route
-takes the 16 um net from the pin to its buffer on a loop of about 340 um
-along the SRAM's north edge, and the second ECO round's route of it took the
-same loop); the pin map, since the south SRAM row moved in runs/r27; and
-the size. The ECO rounds took 101 and 16 minutes against budgets of 30.
-The global route's 13 gcell edges over after repair do not meet the closure
-plan's rule either.
+Open, each in `tb/pending`: the pin map, since the south SRAM row moved in
+runs/r27, and the size. The first ECO round took 101 minutes against its
+budget of 30. The global route's 13 gcell edges over after repair do not
+meet the closure plan's rule either.
 
 ## Releases 1.1 and 1.0
 
